@@ -78,10 +78,12 @@ def window(x_frame):
 
 
 def frames(x_channel, length):
+    x_channel = np.asarray(x_channel, dtype=np.int64)
     hop = length // 2
     count = SAMPLES // hop
-    padded = np.concatenate([np.zeros((hop, 2), dtype=np.int64), np.asarray(x_channel, dtype=np.int64)])
-    return np.stack([padded[f * hop:f * hop + length] for f in range(count)])
+    padding = np.zeros(x_channel.shape[:-2] + (hop, 2), dtype=np.int64)
+    padded = np.concatenate([padding, x_channel], axis=-2)
+    return np.stack([padded[..., f * hop:f * hop + length, :] for f in range(count)], axis=-3)
 
 
 # butterflies and twiddles

@@ -14,8 +14,9 @@ def to_pairs(values):
 
 
 def noise(rng, level, count=model.SAMPLES, channels=model.CHANNELS):
-    """Complex Gaussian noise, `level` LSB rms in each of I and Q."""
-    return level * (rng.standard_normal((count, channels)) + 1j * rng.standard_normal((count, channels)))
+    """Complex Gaussian noise of `level` LSB rms (level / sqrt(2) in each of I and Q)."""
+    spread = level / np.sqrt(2)
+    return spread * (rng.standard_normal((count, channels)) + 1j * rng.standard_normal((count, channels)))
 
 
 def tone(frequency, amplitude, rng, count=model.SAMPLES, channels=model.CHANNELS):

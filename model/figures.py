@@ -1,0 +1,316 @@
+"""Figures of the specification's Measured figures section, from the reference model."""
+
+import math
+
+import numpy as np
+
+import ims_model as model
+import signals
+
+LENGTH = 64
+FRAMES = model.SAMPLES // (LENGTH // 2)
+BINS_PER_CHIRP = model.CHANNELS * 2 * model.SAMPLES
+WARMUP = 32
+MEASURED = 48
+
+SETTINGS = [(8, 2, 8.0), (8, 0, 8.0), (8, 4, 8.0), (4, 2, 16.0), (12, 2, 4.0)]
+LEVELS = [2, 4, 8, 16, 64, 256]
+FINE_LEVELS = [4, 4.5, 5, 5.5, 6, 7, 8, 10, 12, 16, 256]
+
+
+def table(header, rows):
+    cells = [[str(value) for value in row] for row in [header] + rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(cells[0], widths)), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in cells[1:]]
+    lines.append(rule)
+    print("\n".join(line.rstrip() for line in lines))
+    print()
+
+
+def percent(value):
+    return f"{100 * value:.2f}%"
+
+
+def mean_rank_fraction(k, frames=FRAMES):
+    return sum(1.0 / (frames - i) for i in range(k))
+
+
+def design_rate(k, thresh, frames=FRAMES):
+    return math.exp(-thresh * mean_rank_fraction(k, frames))
+
+
+def stored_spectra(rng, level, length=LENGTH):
+    x = signals.quantize(signals.to_pairs(signals.noise(rng, level)))
+    return model.spectrum(np.moveaxis(x, 1, 0), length)
+
+
+def excised_in_chirp(spectra, floor, init, k, smooth, thresh, integer_floor):
+    powers = model.power(spectra)
+    rank_value = model.rank(powers, k)
+    thresh_word = round(thresh * 256)
+
+    # integer floor with a truncating update, compared as P * 256 > THRESH * floor
+    if integer_floor:
+        rank_value = np.minimum(rank_value, (1 << 24) - 1)
+        floor = rank_value if init else floor + ((rank_value - floor) >> smooth)
+        mask = model.excise(spectra, powers, (floor << 8)[:, None, :], 1, thresh_word)[1]
+        return floor, int(mask.sum()), rank_value
+
+    floor = model.floor_update(floor, rank_value, smooth, init)
+    mask = model.excise(spectra, powers, floor[:, None, :], 1, thresh_word)[1]
+    return floor, int(mask.sum()), rank_value << 8
+
+
+def false_excision(level, k, smooth, thresh, integer_floor=False, seed=11, length=LENGTH):
+    """Rate over MEASURED chirps after WARMUP, and the mean floor over the mean rank."""
+    rng = np.random.default_rng(seed)
+    floor = np.zeros((model.CHANNELS, length), dtype=np.int64)
+    excised = 0
+    floor_sum = 0.0
+    rank_sum = 0.0
+    for chirp in range(WARMUP + MEASURED):
+        spectra = stored_spectra(rng, level, length)
+        floor, count, rank_value = excised_in_chirp(spectra, floor, chirp == 0, k, smooth, thresh, integer_floor)
+        if chirp >= WARMUP:
+            excised += count
+            floor_sum += floor.sum()
+            rank_sum += rank_value.sum()
+    ratio = f"{floor_sum / rank_sum:.2f}" if rank_sum else "-"
+    return excised / (MEASURED * BINS_PER_CHIRP), ratio
+
+
+def first_chirp_rate(level, k, thresh, chirps=40, seed=12):
+    rng = np.random.default_rng(seed)
+    excised = 0
+    for _ in range(chirps):
+        floor = np.zeros((model.CHANNELS, LENGTH), dtype=np.int64)
+        excised += excised_in_chirp(stored_spectra(rng, level), floor, True, k, 0, thresh, False)[1]
+    return excised / (chirps * BINS_PER_CHIRP)
+
+
+def check_suppressor_count():
+    """The shortcut above must count exactly what Suppressor.chirp reports."""
+    rng = np.random.default_rng(5)
+    block = model.Suppressor(LENGTH)
+    floor = np.zeros((model.CHANNELS, LENGTH), dtype=np.int64)
+    for chirp in range(3):
+        x = signals.quantize(signals.to_pairs(signals.noise(rng, 16)))
+        expected = block.chirp(signals.chirp_words(x))[1]
+        spectra = model.spectrum(np.moveaxis(x, 1, 0), LENGTH)
+        floor, count, _ = excised_in_chirp(spectra, floor, chirp == 0, 8, 2, 8.0, False)
+        if count != expected:
+            raise SystemExit(f"excision count {count} differs from the model's {expected}")
+
+
+# threshold derivation
+
+def threshold_check(samples=20000, chirps=40, seed=21):
+    rng = np.random.default_rng(seed)
+    k, thresh = 8, 8.0
+    draws = rng.exponential(1.0, (samples, FRAMES))
+    rank_value = np.sort(draws, axis=1)[:, k - 1]
+    independent = np.mean(draws > thresh * rank_value[:, None])
+
+    smoothed = []
+    floor = None
+    for chirp in range(chirps):
+        draws = rng.exponential(1.0, (samples, FRAMES))
+        rank_value = np.sort(draws, axis=1)[:, k - 1]
+        floor = rank_value if floor is None else floor + (rank_value - floor) / 4
+        if chirp >= 10:
+            smoothed.append(np.mean(draws > thresh * floor[:, None]))
+
+    print("Threshold derivation (k = 8, F = 16, T = 8.0)")
+    print()
+    table(["quantity", "value"], [
+        ["E[R]/mu, order statistics", f"{mean_rank_fraction(k):.4f}"],
+        ["E[R]/mu, simulated exponential bins", f"{np.mean(rank_value):.4f}"],
+        ["design rate exp(-T E[R]/mu)", percent(design_rate(k, thresh))],
+        ["exponential bins, floor = R of the same chirp (a = 0)", percent(independent)],
+        ["exponential bins, floor smoothed with a = 2", percent(np.mean(smoothed))],
+    ])
+
+
+# false excision
+
+def rate_tables():
+    print("False excision on clean noise, MODE 1 (rate, steady state)")
+    print()
+    header = ["noise (LSB rms)"] + [f"k={k} a={a} T={t:g}" for k, a, t in SETTINGS]
+    rows = [["design"] + [percent(design_rate(k, t)) for k, a, t in SETTINGS]]
+    for level in LEVELS:
+        rows.append([level] + [percent(false_excision(level, k, a, t)[0]) for k, a, t in SETTINGS])
+    table(header, rows)
+
+    print("First chirp after reset (floor = rank, k = 8, T = 8.0)")
+    print()
+    table(["noise (LSB rms)", "rate"], [[level, percent(first_chirp_rate(level, 8, 8.0))] for level in (16, 256)])
+
+
+def floor_comparison():
+    print("U24.8 rounded floor against an integer floor with truncation (k = 8, T = 8.0)")
+    print()
+    rows = []
+    for level in LEVELS:
+        row = [level]
+        for smooth in (2, 4):
+            fraction_rate, fraction_ratio = false_excision(level, 8, smooth, 8.0)
+            integer_rate, integer_ratio = false_excision(level, 8, smooth, 8.0, integer_floor=True)
+            row += [percent(fraction_rate), fraction_ratio, percent(integer_rate), integer_ratio]
+        rows.append(row)
+    table(["noise (LSB rms)",
+           "U24.8 a=2", "floor/R", "integer a=2", "floor/R",
+           "U24.8 a=4", "floor/R", "integer a=4", "floor/R"], rows)
+
+
+def short_frames():
+    print("FRAME_LEN 32 (F = 32), clean noise of 64 LSB rms, a = 2, T = 8.0")
+    print()
+    rows = []
+    for k in (8, 16):
+        rate = false_excision(64, k, 2, 8.0, length=32)[0]
+        rows.append([k - 1, k, percent(design_rate(k, 8.0, 32)), percent(rate)])
+    table(["RANK", "k", "design", "measured"], rows)
+
+
+def lowest_level():
+    reference = false_excision(256, 8, 2, 8.0)[0]
+    rows = []
+    lowest = None
+    for level in sorted(FINE_LEVELS, reverse=True):
+        rate = false_excision(level, 8, 2, 8.0)[0]
+        holds = rate <= 1.5 * reference
+        if holds and len(rows) == sum(row[2] == "yes" for row in rows):
+            lowest = level
+        rows.append([level, percent(rate), "yes" if holds else "no"])
+    print("Lowest noise level (k = 8, a = 2, T = 8.0), holding within 1.5 times the 256 LSB rate")
+    print()
+    table(["noise (LSB rms)", "rate", "holds"], rows[::-1])
+    print(f"lowest level that holds: {lowest} LSB rms")
+    print()
+
+
+def chirp_start():
+    rows = []
+    hop = LENGTH // 2
+    for amplitude_db in (-60, -50, -40, -30, -20):
+        rng = np.random.default_rng(51)
+        block = model.Suppressor(LENGTH)
+        plain = model.Suppressor(LENGTH)
+        plain.commit(0, 0x0800, 7, 2)
+        amplitude = 32767 * 10 ** (amplitude_db / 20)
+        first, rest, change = 0, 0, 0.0
+        for chirp in range(WARMUP + 8):
+            x = signals.noise(rng, 16) + signals.tone(12.8 / LENGTH, amplitude, rng)
+            words = signals.chirp_words(signals.quantize(signals.to_pairs(x)))
+            out = model.unpack_words(block.chirp(words)[0]).reshape(model.CHANNELS, model.SAMPLES, 2)
+            reference = model.unpack_words(plain.chirp(words)[0]).reshape(model.CHANNELS, model.SAMPLES, 2)
+            if chirp < WARMUP:
+                continue
+            spectra = model.spectrum(model.unpack_words(words).reshape(model.SAMPLES, model.CHANNELS, 2)
+                                     .swapaxes(0, 1), LENGTH)
+            mask = model.excise(spectra, model.power(spectra), block.floors[:, None, :], 1, 0x0800)[1]
+            first += mask[:, 0].sum()
+            rest += mask[:, 1:].sum()
+            change += np.sum((out[:, :hop] - reference[:, :hop]).astype(float) ** 2)
+        bins = 8 * model.CHANNELS * LENGTH
+        tone_energy = 8 * model.CHANNELS * hop * amplitude ** 2
+        rows.append([amplitude_db, percent(first / bins), percent(rest / (bins * (FRAMES - 1))),
+                     f"{10 * math.log10(change / tone_energy):.1f} dB"])
+    print("Chirp start: a tone at bin 12.8 in 16 LSB rms noise, default settings")
+    print()
+    table(["tone (dBFS)", "frame 0 excised", "frames 1 to F-1", "change of samples 0 to 31"], rows)
+
+
+# round trip
+
+def round_trip_error(x, length=LENGTH):
+    out = model.overlap_add(model.fft_inverse(model.spectrum(x, length)))
+    body = model.SAMPLES - length // 2
+    error = (out[:body] - x[:body]).astype(float)
+    return math.sqrt(np.mean(np.sum(error ** 2, axis=-1)))
+
+
+def quantization():
+    rng = np.random.default_rng(31)
+    rows = []
+    for length in (64, 32):
+        for level in (2, 4, 16, 64, 256, 4096):
+            errors = []
+            for _ in range(16):
+                x = signals.quantize(signals.to_pairs(signals.noise(rng, level, channels=1)))[:, 0]
+                errors.append(round_trip_error(x, length) ** 2)
+            error = math.sqrt(np.mean(errors))
+            loss = 10 * math.log10(1 + error ** 2 / level ** 2)
+            rows.append([length, f"noise {level} LSB", f"{error:.2f}", f"{loss:.3f} dB"])
+        for amplitude_db in (-1, -20):
+            amplitude = 32767 * 10 ** (amplitude_db / 20)
+            tone = signals.tone(3.3 / 64, amplitude, rng, channels=1)
+            x = signals.quantize(signals.to_pairs(tone))[:, 0]
+            error = round_trip_error(x, length)
+            snr = 10 * math.log10(amplitude ** 2 / error ** 2)
+            rows.append([length, f"tone {amplitude_db} dBFS", f"{error:.2f}", f"SNR {snr:.1f} dB"])
+    print("Round trip without excision (MODE 0), complex error over samples 0 to 511 - N/2")
+    print()
+    table(["N", "input", "error (LSB rms)", "loss or SNR"], rows)
+
+
+# clipped square wave
+
+def square_wave():
+    x = signals.square_wave(5, LENGTH)
+    spectrum = model.fft_forward(model.window(model.frames(x, LENGTH)))
+    position = list(model.bit_reversed_order(LENGTH)).index(5)
+    shift = model.log2_length(LENGTH) - 1
+    narrowed = (spectrum + (1 << (shift - 1))) >> shift
+    wrapped = ((narrowed + 32768) & 0xFFFF) - 32768
+    saturated = model.store_narrow(spectrum)
+
+    body = model.SAMPLES - LENGTH // 2
+    outputs = {
+        "saturate": model.overlap_add(model.fft_inverse(saturated)),
+        "wrap": model.overlap_add(model.fft_inverse(wrapped)),
+    }
+
+    block = model.Suppressor(LENGTH)
+    words = signals.chirp_words(np.repeat(x[:, None, :], model.CHANNELS, axis=1))
+    excised = []
+    for mode in (1, 2):
+        block.commit(mode, 0x0800, 7, 2)
+        excised.append(block.chirp(words)[1])
+
+    print("Clipped quadrature square wave at bin 5 (frame 1)")
+    print()
+    value = narrowed[1, position]
+    print(f"bin 5 after the shift: {value[0]} {value[1]:+d}j, "
+          f"magnitude {np.hypot(*value) / 32767:.3f} of full scale")
+    print(f"stored with saturation: {saturated[1, position, 0]} {saturated[1, position, 1]:+d}j, "
+          f"with wrap: {wrapped[1, position, 0]} {wrapped[1, position, 1]:+d}j")
+    rows = []
+    for name, out in outputs.items():
+        error = out[:body] - x[:body]
+        rows.append([name, f"{math.sqrt(np.mean(error.astype(float) ** 2)):.0f}", int(np.abs(error).max())])
+    table(["store", "output error per component (LSB rms)", "largest error (LSB)"], rows)
+    frames = model.excise(saturated, model.power(saturated),
+                          model.floor_update(0, model.rank(model.power(saturated), 8), 2, True), 1, 0x0800)[1]
+    print(f"excised bins per chirp: MODE 1 {excised[0]}, MODE 2 {excised[1]}, "
+          f"frames holding them (one channel): {sorted(set(np.nonzero(frames)[0].tolist()))}")
+    print()
+
+
+def main():
+    check_suppressor_count()
+    threshold_check()
+    rate_tables()
+    floor_comparison()
+    lowest_level()
+    quantization()
+    short_frames()
+    chirp_start()
+    square_wave()
+
+
+if __name__ == "__main__":
+    main()
