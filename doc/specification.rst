@@ -256,5 +256,157 @@ integration condition.
 Measured figures
 ----------------
 
-This section is filled from the reference model's runs
-(``make model-figures``), each figure with the command that produced it.
+Every figure in this section comes from the reference model and is printed by
+``python3 model/figures.py`` (about 30 s, fixed seeds). Noise levels are
+complex rms in input LSB, so each of I and Q carries the level divided by
+sqrt(2). A rate is counted over 48 chirps of four channels after 32 warm-up
+chirps, which is 196,608 bins, so a rate near 0.6% is good to about 0.05%.
+
+Threshold
+~~~~~~~~~
+
+The order statistics give ``E[R] = 0.663 mu`` for k = 8 and F = 16, and the
+design rate ``exp(-8 * 0.663)`` is 0.50%. That formula treats the floor as
+its mean. With exponential bins simulated directly, the rate is 1.36% when the
+floor is the rank of the same chirp and 0.57% when it is smoothed with a = 2,
+because the smoothing removes most of the rank's spread. The model measures
+0.66% at the default settings, which adds the window's correlation between
+overlapping frames and the integer arithmetic. The loss on clean data at that
+rate is 0.03 dB. The first chirp after ``rst_n`` takes the rank unsmoothed and
+excises 1.39% at 256 LSB and 1.83% at 16 LSB.
+
+The table gives the false-excision rate on clean noise in MODE 1, with the
+design rate from the formula above.
+
+===============  ===========  ===========  ===========  ============  ============
+noise (LSB rms)  k=8 a=2 T=8  k=8 a=0 T=8  k=8 a=4 T=8  k=4 a=2 T=16  k=12 a=2 T=4
+===============  ===========  ===========  ===========  ============  ============
+design           0.50%        0.50%        0.50%        1.18%         0.56%
+2                6.44%        6.44%        6.44%        6.44%         6.36%
+4                12.83%       29.81%       5.39%        43.58%        0.17%
+8                0.58%        0.91%        0.63%        1.12%         0.97%
+16               0.61%        1.90%        0.54%        1.80%         0.63%
+64               0.66%        1.41%        0.60%        1.67%         0.62%
+256              0.66%        1.41%        0.59%        1.66%         0.63%
+===============  ===========  ===========  ===========  ============  ============
+
+Without smoothing (a = 0) the rate is about three times the design value from
+16 LSB up, so the smoothing is needed to reach the design rate.
+
+Lowest noise level
+~~~~~~~~~~~~~~~~~~
+
+With the default settings the floor holds the false-excision rate down to an
+input noise of 5 LSB rms (3.5 LSB in each of I and Q, or -76 dB against a
+full-scale tone). Here "holds" means at most 1.5 times the rate at 256 LSB.
+Below that level the stored noise power is under one LSB^2, most ranks are 0
+or 1, and the quantized powers above them are excised. At 2 LSB every floor
+is 0 and every nonzero bin is excised.
+
+===============  ======  =====
+noise (LSB rms)  rate    holds
+===============  ======  =====
+4                12.83%  no
+4.5              2.36%   no
+5                0.42%   yes
+5.5              0.17%   yes
+6                0.12%   yes
+7                0.29%   yes
+8                0.58%   yes
+10               0.79%   yes
+12               0.83%   yes
+16               0.61%   yes
+256              0.66%   yes
+===============  ======  =====
+
+Floor fraction bits
+~~~~~~~~~~~~~~~~~~~
+
+The table compares the specified U24.8 floor with a rounded update against
+an integer floor updated by ``floor += (R - floor) >>> a`` (truncating), both
+with k = 8 and T = 8.0. The ratio is the mean floor over the mean rank.
+
+===============  =========  =======  ===========  =======  =========  =======  ===========  =======
+noise (LSB rms)  U24.8 a=2  floor/R  integer a=2  floor/R  U24.8 a=4  floor/R  integer a=4  floor/R
+===============  =========  =======  ===========  =======  =========  =======  ===========  =======
+2                6.44%      (R = 0)  6.44%        (R = 0)  6.44%      (R = 0)  6.44%        (R = 0)
+4                12.83%     1.01     44.18%       0.00     5.39%      1.01     44.18%       0.00
+8                0.58%      1.00     19.62%       0.68     0.63%      1.00     20.03%       0.68
+16               0.61%      1.00     7.32%        0.53     0.54%      1.00     18.95%       0.35
+64               0.66%      1.00     0.76%        0.97     0.60%      1.00     1.11%        0.88
+256              0.66%      1.00     0.67%        1.00     0.59%      1.00     0.62%        0.99
+===============  =========  =======  ===========  =======  =========  =======  ===========  =======
+
+The integer floor settles at 35% to 68% of the rank between 8 and 16 LSB and
+then excises 7% to 20% of clean bins. It reaches the design rate only from
+about 64 LSB up. The U24.8 floor follows the rank from 4 LSB up, so with
+a = 2 the fraction bits extend the usable input range from 64 LSB down to
+5 LSB, by about 22 dB.
+
+Round trip
+~~~~~~~~~~
+
+In MODE 0 the output differs from the input only by quantization. The error
+is measured over samples 0 to 511 - N/2 as complex rms. It does not depend on
+the input level, so it costs 0.11 dB of SNR on noise of 16 LSB rms and less
+than 0.01 dB from 64 LSB up.
+
+==  ==============  ===============  ===========
+N   input           error (LSB rms)  loss or SNR
+==  ==============  ===============  ===========
+64  noise 2 LSB     2.03             3.07 dB
+64  noise 4 LSB     2.51             1.45 dB
+64  noise 16 LSB    2.60             0.11 dB
+64  noise 64 LSB    2.57             0.007 dB
+64  noise 4096 LSB  2.57             0.000 dB
+64  tone -1 dBFS    2.55             SNR 81.2 dB
+64  tone -20 dBFS   1.97             SNR 64.4 dB
+32  noise 16 LSB    1.92             0.06 dB
+32  noise 4096 LSB  1.93             0.000 dB
+32  tone -1 dBFS    1.96             SNR 83.5 dB
+==  ==============  ===============  ===========
+
+Chirp start
+~~~~~~~~~~~
+
+Frame 0 is zero in its first half, so its windowed samples start with a step
+at full weight. A steady tone leaks from that step into every bin of frame 0,
+far above floors that are set by the other frames, and those bins are
+excised. Output samples 0 to 31 then lose most of frame 0's falling half.
+Frames 1 to F-1 are not affected. The table uses a tone at bin 12.8 in 16 LSB
+rms noise with the default settings. The last column is the energy by which
+excision changes samples 0 to 31, relative to the tone's energy there.
+
+===========  ===============  ===============  =========================
+tone (dBFS)  frame 0 excised  frames 1 to F-1  change of samples 0 to 31
+===========  ===============  ===============  =========================
+-60          1.95%            0.53%            -16.6 dB
+-50          15.04%           0.41%            -14.2 dB
+-40          67.82%           0.29%            -13.5 dB
+-30          95.31%           0.28%            -13.5 dB
+-20          95.31%           0.22%            -13.5 dB
+===========  ===============  ===============  =========================
+
+The test cases show the same effect. In ``clean`` most excised bins are in
+frame 0, and in ``square`` frame 0 holds every excised bin.
+
+Frame length 32
+~~~~~~~~~~~~~~~
+
+With N = 32 a chirp has 32 frames, and the reset value of RANK (k = 8) picks
+a quarter of them instead of a half. At 64 LSB rms with a = 2 and T = 8.0 the
+rate is 10.8% (design 10.4%). With RANK = 15 (k = 16) it is 0.54% (design
+0.44%), so RANK must be written to 15 when the block is built with N = 32.
+
+Clipped square wave
+~~~~~~~~~~~~~~~~~~~
+
+The clipped full-scale quadrature square wave at bin 5 gives 41,688 in the
+real part of bin 5 after the store shift (1.27 times full scale). The store
+saturates it to 32,767, where a wrap would give -23,848. Through the round
+trip the output error per component is 6,148 LSB rms (8,919 at most) with
+saturation and 45,168 LSB rms (65,535 at most) with a wrap. The floors of the
+square wave's bins are above 2^23, so none of them is excised. The 116
+excised bins per chirp (29 per channel, in MODE 1 and MODE 2 alike) are all
+in frame 0, as described under Chirp start. The ``square`` test case checks
+this bit for bit.
