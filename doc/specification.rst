@@ -10,7 +10,7 @@ overlap-add then return 512 samples per channel to range processing. The block
 runs on ``clk`` at 1.0625 GHz (941 ps) and is closed flat as one level in
 ASAP7.
 
-The ports, registers and reset behaviour are in :doc:`interface`. This
+The ports, registers and reset behaviour are in the *Bojnurd-IMS interface* document. This
 document gives the function bit for bit, the schedule and the physical plan.
 The reference model (``model/ims_model.py``) implements this document and
 writes the test cases in ``tests/cases``.
@@ -22,16 +22,17 @@ Parameters
 figure below is given for N = 64, with the N = 32 value in parentheses where
 it differs.
 
-=====================  ==================  ====================
-quantity               N = 64              N = 32
-=====================  ==================  ====================
-samples per channel    512                 512
-hop (N/2)              32                  16
-frames per chirp (F)   16                  32
-bins per frame         64                  32
-store shift (log2 N-1) 5                   4
-spectrum words/frame   16                  8
-=====================  ==================  ====================
+======================  ==========  ==========
+quantity                N = 64      N = 32
+======================  ==========  ==========
+samples per channel     512         512
+hop (N/2)               32          16
+frames per chirp (F)    16          32
+bins per frame          64          32
+store shift             5           4
+spectrum words a frame  16          8
+RANK reset value        7           15
+======================  ==========  ==========
 
 Data flow
 ---------
@@ -124,15 +125,17 @@ updated. An aborted chirp leaves them unchanged.
 Excision
 ~~~~~~~~
 
-A bin is excised when MODE is 1 or 2, the bin's floor is below 2^23 (bit 31 of
-the floor word is 0), and::
+A bin is excised when MODE is 1 or 2, the bin is not in frame 0, the bin's
+floor is below 2^23 (bit 31 of the floor word is 0), and::
 
     P * 65536 > THRESH * floor
 
 where THRESH is the threshold multiple T in U8.8 and floor is the U24.8 word
 (both sides are exact integers of 48 bits). Bins with a floor of 2^23 or more
 carry a steady signal of at least -21 dBFS in most frames and are never
-excised.
+excised. Frame 0 is half zeros, so its window starts with a step that spreads
+any steady tone over every bin. Compared with a floor made from full frames,
+most of its bins would be excised on clean data, so frame 0 passes unchanged.
 
 In MODE 1 an excised bin becomes zero. In MODE 2 it is scaled by ``2^-s``,
 where s is the smallest value from 1 to 15 with ``P * 256 <= floor << 2s``, or
@@ -250,7 +253,7 @@ total, against 640                                         about 560
 The output side needs four floor passes, four pipeline fills and 2,048
 output words per chirp. At the required input rate that fits in 8,192 cycles
 only if the output is accepted at about one word per three cycles on average
-over a channel (design review R9). :doc:`interface` states this as an
+over a channel (design review R9). the *Bojnurd-IMS interface* document states this as an
 integration condition.
 
 Measured figures
@@ -273,7 +276,7 @@ because the smoothing removes most of the rank's spread. The model measures
 0.66% at the default settings, which adds the window's correlation between
 overlapping frames and the integer arithmetic. The loss on clean data at that
 rate is 0.03 dB. The first chirp after ``rst_n`` takes the rank unsmoothed and
-excises 1.39% at 256 LSB and 1.83% at 16 LSB.
+excises 1.38% at 256 LSB and 1.83% at 16 LSB.
 
 The table gives the false-excision rate on clean noise in MODE 1, with the
 design rate from the formula above.
@@ -282,11 +285,11 @@ design rate from the formula above.
 noise (LSB rms)  k=8 a=2 T=8  k=8 a=0 T=8  k=8 a=4 T=8  k=4 a=2 T=16  k=12 a=2 T=4
 ===============  ===========  ===========  ===========  ============  ============
 design           0.50%        0.50%        0.50%        1.18%         0.56%
-2                6.44%        6.44%        6.44%        6.44%         6.36%
-4                12.83%       29.81%       5.39%        43.58%        0.17%
-8                0.58%        0.91%        0.63%        1.12%         0.97%
-16               0.61%        1.90%        0.54%        1.80%         0.63%
-64               0.66%        1.41%        0.60%        1.67%         0.62%
+2                6.39%        6.39%        6.39%        6.39%         6.31%
+4                12.46%       28.89%       5.27%        42.15%        0.17%
+8                0.58%        0.90%        0.63%        1.11%         0.97%
+16               0.61%        1.89%        0.54%        1.79%         0.63%
+64               0.66%        1.40%        0.60%        1.67%         0.62%
 256              0.66%        1.41%        0.59%        1.66%         0.63%
 ===============  ===========  ===========  ===========  ============  ============
 
@@ -306,8 +309,8 @@ is 0 and every nonzero bin is excised.
 ===============  ======  =====
 noise (LSB rms)  rate    holds
 ===============  ======  =====
-4                12.83%  no
-4.5              2.36%   no
+4                12.46%  no
+4.5              2.30%   no
 5                0.42%   yes
 5.5              0.17%   yes
 6                0.12%   yes
@@ -329,16 +332,16 @@ with k = 8 and T = 8.0. The ratio is the mean floor over the mean rank.
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
 noise (LSB rms)  U24.8 a=2  floor/R  integer a=2  floor/R  U24.8 a=4  floor/R  integer a=4  floor/R
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
-2                6.44%      (R = 0)  6.44%        (R = 0)  6.44%      (R = 0)  6.44%        (R = 0)
-4                12.83%     1.01     44.18%       0.00     5.39%      1.01     44.18%       0.00
-8                0.58%      1.00     19.62%       0.68     0.63%      1.00     20.03%       0.68
-16               0.61%      1.00     7.32%        0.53     0.54%      1.00     18.95%       0.35
+2                6.39%      (R = 0)  6.39%        (R = 0)  6.39%      (R = 0)  6.39%        (R = 0)
+4                12.46%     1.01     42.73%       0.00     5.27%      1.01     42.73%       0.00
+8                0.58%      1.00     18.63%       0.68     0.63%      1.00     19.02%       0.68
+16               0.61%      1.00     7.26%        0.53     0.54%      1.00     18.59%       0.35
 64               0.66%      1.00     0.76%        0.97     0.60%      1.00     1.11%        0.88
 256              0.66%      1.00     0.67%        1.00     0.59%      1.00     0.62%        0.99
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
 
 The integer floor settles at 35% to 68% of the rank between 8 and 16 LSB and
-then excises 7% to 20% of clean bins. It reaches the design rate only from
+then excises 7% to 19% of clean bins. It reaches the design rate only from
 about 64 LSB up. The U24.8 floor follows the rank from 4 LSB up, so with
 a = 2 the fraction bits extend the usable input range from 64 LSB down to
 5 LSB, by about 22 dB.
@@ -371,32 +374,34 @@ Chirp start
 
 Frame 0 is zero in its first half, so its windowed samples start with a step
 at full weight. A steady tone leaks from that step into every bin of frame 0,
-far above floors that are set by the other frames, and those bins are
-excised. Output samples 0 to 31 then lose most of frame 0's falling half.
-Frames 1 to F-1 are not affected. The table uses a tone at bin 12.8 in 16 LSB
-rms noise with the default settings. The last column is the energy by which
-excision changes samples 0 to 31, relative to the tone's energy there.
+far above floors that are set by the other frames. The table uses a tone at
+bin 12.8 in 16 LSB rms noise with the default settings. The second column is
+the share of frame 0's bins that would meet the excision condition. Because
+frame 0 passes unchanged, the last column, the energy by which excision
+changes samples 0 to 31 relative to the tone's energy there, stays small.
+Before that rule was added the change was -13.5 dB from -40 dBFS up, and most
+of the excised bins of the ``clean`` case were in frame 0.
 
-===========  ===============  ===============  =========================
-tone (dBFS)  frame 0 excised  frames 1 to F-1  change of samples 0 to 31
-===========  ===============  ===============  =========================
--60          1.95%            0.53%            -16.6 dB
--50          15.04%           0.41%            -14.2 dB
--40          67.82%           0.29%            -13.5 dB
--30          95.31%           0.28%            -13.5 dB
--20          95.31%           0.22%            -13.5 dB
-===========  ===============  ===============  =========================
+===========  ======================  =======================  =========================
+tone (dBFS)  frame 0 over threshold  frames 1 to F-1 excised  change of samples 0 to 31
+===========  ======================  =======================  =========================
+-60          1.95%                   0.53%                    -25.3 dB
+-50          15.04%                  0.41%                    -34.8 dB
+-40          67.82%                  0.29%                    -47.4 dB
+-30          95.31%                  0.28%                    -58.4 dB
+-20          95.31%                  0.22%                    -69.5 dB
+===========  ======================  =======================  =========================
 
-The test cases show the same effect. In ``clean`` most excised bins are in
-frame 0, and in ``square`` frame 0 holds every excised bin.
+The price is that interference in the chirp's first N/2 samples is removed
+only through frame 1.
 
 Frame length 32
 ~~~~~~~~~~~~~~~
 
-With N = 32 a chirp has 32 frames, and the reset value of RANK (k = 8) picks
-a quarter of them instead of a half. At 64 LSB rms with a = 2 and T = 8.0 the
-rate is 10.8% (design 10.4%). With RANK = 15 (k = 16) it is 0.54% (design
-0.44%), so RANK must be written to 15 when the block is built with N = 32.
+With N = 32 a chirp has 32 frames, so the RANK reset value is 15 (k = 16, half
+the frames). At 64 LSB rms with a = 2 and T = 8.0 that gives 0.54% (design
+0.44%). RANK = 7 would pick a quarter of the frames and give 10.8% (design
+10.4%).
 
 Clipped square wave
 ~~~~~~~~~~~~~~~~~~~
@@ -406,7 +411,5 @@ real part of bin 5 after the store shift (1.27 times full scale). The store
 saturates it to 32,767, where a wrap would give -23,848. Through the round
 trip the output error per component is 6,148 LSB rms (8,919 at most) with
 saturation and 45,168 LSB rms (65,535 at most) with a wrap. The floors of the
-square wave's bins are above 2^23, so none of them is excised. The 116
-excised bins per chirp (29 per channel, in MODE 1 and MODE 2 alike) are all
-in frame 0, as described under Chirp start. The ``square`` test case checks
-this bit for bit.
+square wave's bins are above 2^23, so none of them is excised, in MODE 1
+and MODE 2 alike. The ``square`` test case checks this bit for bit.

@@ -56,10 +56,12 @@ def excised_in_chirp(spectra, floor, init, k, smooth, thresh, integer_floor):
         rank_value = np.minimum(rank_value, (1 << 24) - 1)
         floor = rank_value if init else floor + ((rank_value - floor) >> smooth)
         mask = model.excise(spectra, powers, (floor << 8)[:, None, :], 1, thresh_word)[1]
+        mask[:, 0] = False
         return floor, int(mask.sum()), rank_value
 
     floor = model.floor_update(floor, rank_value, smooth, init)
     mask = model.excise(spectra, powers, floor[:, None, :], 1, thresh_word)[1]
+    mask[:, 0] = False
     return floor, int(mask.sum()), rank_value << 8
 
 
@@ -221,7 +223,7 @@ def chirp_start():
                      f"{10 * math.log10(change / tone_energy):.1f} dB"])
     print("Chirp start: a tone at bin 12.8 in 16 LSB rms noise, default settings")
     print()
-    table(["tone (dBFS)", "frame 0 excised", "frames 1 to F-1", "change of samples 0 to 31"], rows)
+    table(["tone (dBFS)", "frame 0 over threshold", "frames 1 to F-1 excised", "change of samples 0 to 31"], rows)
 
 
 # round trip

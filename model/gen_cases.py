@@ -61,7 +61,7 @@ def case_stalls(rng):
 
 
 def case_outduty(rng):
-    return [Chirp(interference(rng)) for _ in range(3)]
+    return [Chirp(interference(rng)) for _ in range(4)]
 
 
 def case_rst(rng):

@@ -238,6 +238,10 @@ def channel_pass(x_channel, floor, init, config, length=64):
     k = min(config["rank"] + 1, stored.shape[0])
     new_floor = floor_update(floor, rank(powers, k), config["smooth"], init)
     kept, mask = excise(stored, powers, new_floor, config["mode"], config["thresh"])
+
+    # frame 0 is half zeros, so it is never excised
+    kept[0] = stored[0]
+    mask[0] = False
     return overlap_add(fft_inverse(kept)), new_floor, int(mask.sum())
 
 
@@ -251,7 +255,7 @@ class Suppressor:
     def reset(self):
         self.floors = np.zeros((CHANNELS, self.length), dtype=np.int64)
         self.floors_valid = False
-        self.config = dict(RESET_CONFIG)
+        self.config = dict(RESET_CONFIG, rank=1024 // self.length // 2 - 1)
 
     def commit(self, mode, thresh, rank, smooth):
         self.config = {"mode": mode & 3, "thresh": thresh & 0xFFFF, "rank": rank & 31, "smooth": smooth & 7}
