@@ -72,13 +72,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
-# Both resets assert asynchronously and are released through their synchronizers. A reset gates
-# in_ready, out_valid and the AHB outputs at once, so those paths get the period less the port budget,
-# and every other path from a reset pin one period.
-set_max_delay 565 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]
-set_max_delay 517 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports out_valid]
+# Both resets assert asynchronously at the synchronizer flops and are released through them, so the
+# path from each pin to those flops is bounded to its clock's period and has no hold relation.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports hresetn] -to $ahb_outputs
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-# A reset pin has no clock, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

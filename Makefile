@@ -1,0 +1,96 @@
+# Bojnurd-IMS build. Run from the repository root; outputs go to build/.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench ci signoff FORCE
+
+export TMPDIR ?= /tmp
+THREADS ?= 4
+TOML := signoff/bojnurd_ims.toml
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+all: place
+
+# Each stage has a stamp that holds the hash of its inputs' content. The stamp is rewritten only when
+# that hash changes, so a checkout laid anew, with new file dates, rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# technology set-up
+build/tech/inputs.sha: flow/tech_setup.py FORCE
+	$(call stamp,$(FLOW_HOME))
+
+build/tech/design_settings.tcl: build/tech/inputs.sha
+	python3 flow/tech_setup.py --out build/tech > build/tech/tech_setup.log
+
+tech: build/tech/design_settings.tcl
+
+# synthesis
+build/synth/inputs.sha: flow/synth.tcl design.json $(RTL_FILES) build/tech/inputs.sha FORCE | build/tech/design_settings.tcl
+	$(call stamp,)
+
+build/synth/bojnurd_ims.v: build/synth/inputs.sha
+	yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+
+build/synth/cells_by_unit_%.rpt: build/synth/inputs.sha
+	@mkdir -p build/synth/hierarchy_$*
+	FRAME_LEN=$* SYNTH_HIERARCHY=1 SYNTH_DIR=build/synth/hierarchy_$* \
+	  yosys -q -l build/synth/hierarchy_$*/yosys.log -c flow/synth.tcl
+	cp build/synth/hierarchy_$*/cells_by_unit_$*.rpt $@
+
+build/synth/timing.sha: flow/synth_timing.tcl flow/read_tech.tcl $(wildcard constraints/*.sdc) build/synth/inputs.sha FORCE
+	$(call stamp,)
+
+build/synth/timing.rpt: build/synth/timing.sha build/synth/bojnurd_ims.v
+	$(OPENROAD) -log build/synth/timing.log flow/synth_timing.tcl
+
+synth: build/synth/bojnurd_ims.v build/synth/cells_by_unit_64.rpt build/synth/timing.rpt
+
+cell-counts: build/synth/cells_by_unit_64.rpt build/synth/cells_by_unit_32.rpt
+
+# floorplan, power grid and placement
+PNR_ENV := NETLIST=build/synth/bojnurd_ims.v SDC=constraints/flow.sdc PNR_DIR=build/pnr
+
+build/pnr/floorplan.sha: flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_*.tcl) flow/read_tech.tcl \
+  $(wildcard constraints/*.sdc) build/synth/inputs.sha FORCE | build/synth/bojnurd_ims.v
+	$(call stamp,)
+
+build/pnr/pdn.odb: build/pnr/floorplan.sha
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/floorplan.log flow/floorplan.tcl
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/pdn.log flow/pdn.tcl
+
+floorplan: build/pnr/pdn.odb
+
+build/pnr/place.sha: flow/place.tcl build/pnr/floorplan.sha FORCE | build/pnr/pdn.odb
+	$(call stamp,)
+
+build/pnr/place.odb: build/pnr/place.sha
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/place.log flow/place.tcl
+
+place: build/pnr/place.odb
+
+early: build/pnr/place.odb
+	signoff run $(TOML) --early build/pnr/place.odb
+
+# model and bench
+model-figures:
+	python3 model/figures.py
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(TOML) --only lock,design,bench --out build/signoff_bench
+
+ci:
+	bash .ci/run
+
+# The whole flow and sign-off. The stages after placement are not written yet, so the sign-off run
+# reports their checks as failed until they are.
+signoff: place
+	signoff run $(TOML) --out build/signoff

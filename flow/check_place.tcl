@@ -1,0 +1,82 @@
+# Gate after global placement: every endpoint constrained, every SDC name found, macros legal, supplies connected
+
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
+set failures {}
+
+read_db $pnr_dir/place.odb
+source flow/read_tech.tcl
+
+# constraints
+# OpenSTA only warns about a name that matches nothing, so its messages are read back.
+with_output_to_variable sdc_log { read_sdc $sdc }
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {not found|no valid objects} $line]} {
+    lappend failures "constraint: $line"
+  }
+}
+with_output_to_variable setup_log { check_setup -verbose -unconstrained_endpoints }
+if {[regexp {unconstrained} $setup_log]} {
+  lappend failures "timing: [string trim $setup_log]"
+}
+
+# macros
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend failures "macro $name is turned to [$inst getOrient]"
+  }
+  foreach other $macros {
+    set them [$other getBBox]
+    if {[$other getName] > $name && [$box xMin] < [$them xMax] && [$them xMin] < [$box xMax]
+        && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      lappend failures "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "grid $net: $message"
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+puts "check_place: [llength $failures] failures"
+if {[llength $failures]} {
+  exit 1
+}
