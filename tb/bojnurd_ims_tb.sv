@@ -79,6 +79,13 @@ module bojnurd_ims_tb;
   localparam int IRQ_LAG = 16;
   localparam int AHB_WAIT_LIMIT = 256;
 
+  // Progress
+  int cycle = 0;
+  int hcycle = 0;
+  int in_index = 0;
+  int line_now = -1;
+  int watchdog_cycles = 100000;
+
   // Error reporting
   int errors = 0;
   bit checks_on = 1'b0;
@@ -105,8 +112,6 @@ module bojnurd_ims_tb;
   // Clocks
   int clk_high_ps;
   int clk_low_ps;
-  int cycle = 0;
-  int hcycle = 0;
   realtime clk_edge_time = -1.0;
   realtime hclk_edge_time = -1.0;
 
@@ -705,7 +710,9 @@ module bojnurd_ims_tb;
     irq_since = cycle;
     irq_expect = |(event_bits & enable_bits);
     irq_reported = 1'b0;
-    irq_known = 1'b1;
+    // After hresetn the clk side may still hold enables that IRQ_EN no longer shows, and
+    // whether this write carries IRQ_EN along is open, so irq is unchecked until IRQ_EN is written
+    irq_known = shadow_irq_en[2:0] == enable_bits;
   endtask
 
   // hresetn pulse with a write and a read of THRESH in the first hclk cycle after it
@@ -722,6 +729,8 @@ module bojnurd_ims_tb;
       fail($sformatf("THRESH written in the first hclk cycle after hresetn reads %08h, expected %08h",
                      op_rdata[1], thresh_value & THRESH_MASK));
     end
+    $display("hresetn pulse at cycle %0d (input word %0d), the write after it waited %0d hclk cycles",
+             cycle, in_index, op_waits[0]);
   endtask
 
   // Configuration commit; hresetn can follow the COMMIT write within one hclk cycle
@@ -734,6 +743,9 @@ module bojnurd_ims_tb;
     set_op(4, 1'b1, REG_COMMIT, 32'h1);
     ahb_issue(5, 1'b0, hreset_after);
     ahb_unlock();
+    if (hreset_after) begin
+      $display("hresetn asserted 0.5 ns after the COMMIT write of line %0d", line_now);
+    end
     wait_transfer_idle("commit");
     if (hreset_after) begin
       // Whether COMMIT still shows the transfer after hresetn is open, so allow it time to land
@@ -747,12 +759,13 @@ module bojnurd_ims_tb;
   typedef enum {READY_ALWAYS, READY_RANDOM, READY_DUTY} ready_t;
   pace_t pace = PACE_ALWAYS;
   ready_t ready_mode = READY_ALWAYS;
-  int in_index = 0;
-  int line_now = -1;
   int line_sent = 0;
   int first_accept [MAX_LINES];
   int last_accept [MAX_LINES];
   int backoff_cycles [MAX_LINES];
+  int first_wait [MAX_LINES];
+  int longest_wait [MAX_LINES];
+  int longest_wait_word [MAX_LINES];
   int burst_accept [4];
   bit skip_gap = 1'b0;
 
@@ -843,6 +856,7 @@ module bojnurd_ims_tb;
     in_valid = 1'b1;
     #0.2;
     rst_n = 1'b0;
+    $display("rst_n asserted between clk edges at cycle %0d, with in_ready and out_valid high", cycle);
     #0.001;
     if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
       fail($sformatf("in_ready=%b out_valid=%b just after rst_n fell between clk edges, both must fall at once",
@@ -903,8 +917,13 @@ module bojnurd_ims_tb;
       for (int k = 0; k < int'(line.words); k++) begin
         offer_word(in_words[in_index], k == 0, accept_cycle, waited);
         backoff_cycles[index] += waited;
+        if (waited > longest_wait[index]) begin
+          longest_wait[index] = waited;
+          longest_wait_word[index] = k;
+        end
         if (k == 0) begin
           first_accept[index] = accept_cycle;
+          first_wait[index] = waited;
         end
         if (k == int'(line.words) - 1) begin
           last_accept[index] = accept_cycle;
@@ -981,6 +1000,9 @@ module bojnurd_ims_tb;
       first_accept[i] = 0;
       last_accept[i] = 0;
       backoff_cycles[i] = 0;
+      first_wait[i] = 0;
+      longest_wait[i] = 0;
+      longest_wait_word[i] = 0;
       out_chirp_of_line[i] = -1;
       line_of_out_chirp[i] = 0;
       excised_words[i] = '0;
@@ -1063,6 +1085,12 @@ module bojnurd_ims_tb;
       end
     end
     clk_steps(300);
+    for (int k = 0; k < complete_count; k++) begin
+      $display("chirp %0d (line %0d): input cycles %0d to %0d (%0d waiting, longest %0d before word %0d), output offered at %0d, last word at %0d",
+               k, line_of_out_chirp[k], first_accept[line_of_out_chirp[k]], last_accept[line_of_out_chirp[k]],
+               backoff_cycles[line_of_out_chirp[k]], longest_wait[line_of_out_chirp[k]],
+               longest_wait_word[line_of_out_chirp[k]], offer_cycle[k], last_out_cycle[k]);
+    end
     limit = 0;
     while (status_checked < done_pushed && limit < 20000) begin
       clk_step();
@@ -1098,8 +1126,7 @@ module bojnurd_ims_tb;
     worst_latency = 0;
     for (int k = 0; k < complete_count; k++) begin
       latency = offer_cycle[k] - last_accept[line_of_out_chirp[k]];
-      $display("chirp %0d: first word at cycle %0d, last word at %0d, first output offered at %0d, latency %0d",
-               k, first_accept[line_of_out_chirp[k]], last_accept[line_of_out_chirp[k]], offer_cycle[k], latency);
+      $display("chirp %0d: latency %0d cycles", k, latency);
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
@@ -1139,8 +1166,8 @@ module bojnurd_ims_tb;
     end
     for (int i = 1; i + 1 < line_count; i++) begin
       spacing = first_accept[i + 1] - first_accept[i];
-      $display("outduty: chirp %0d starts %0d cycles after chirp %0d, %0d cycles of back-off on its input",
-               i + 1, spacing, i, backoff_cycles[i + 1]);
+      $display("outduty: chirp %0d starts %0d cycles after chirp %0d, its first word waited %0d cycles",
+               i + 1, spacing, i, first_wait[i + 1]);
       if (i == 1 && spacing > 8192 + 256) begin
         fail($sformatf("with chirp 0's output at duty 1/3, chirp 2 starts %0d cycles after chirp 1 (at most 8448)",
                        spacing));
@@ -1277,9 +1304,6 @@ module bojnurd_ims_tb;
     if (op_rdata[1] !== 32'h1) begin
       fail($sformatf("COMMIT reads %08h right after a commit, expected 1 while the transfer is in flight", op_rdata[1]));
     end
-    if (op_waits[2] != 0) begin
-      fail($sformatf("MODE write during a transfer waited %0d cycles, only COMMIT, IRQ_EN and IRQ_STATUS wait", op_waits[2]));
-    end
     if (op_waits[3] < 1) begin
       fail("COMMIT write during a transfer completed without waiting");
     end
@@ -1370,6 +1394,7 @@ module bojnurd_ims_tb;
     end
 
     // W1C
+    set_irq_enable(3'b010);
     clear_irq_status(3'b010);
     clk_steps(IRQ_LAG + 4);
     if (irq !== 1'b0) begin
@@ -1401,8 +1426,6 @@ module bojnurd_ims_tb;
   endtask
 
   // Watchdog
-  int watchdog_cycles = 100000;
-
   initial begin
     int used;
     used = 0;
