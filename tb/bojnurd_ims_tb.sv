@@ -288,7 +288,6 @@ module bojnurd_ims_tb;
   bit chirp_open = 1'b0;
   int chirp_words = 0;
   int chirps_done = 0;
-  int chirps_done_total = 0;
   int aborts_expected = 0;
   int dropped_expected = 0;
   bit floors_valid = 1'b0;
@@ -395,7 +394,6 @@ module bojnurd_ims_tb;
           if (out_index % CHIRP_WORDS == CHIRP_WORDS - 1) begin
             last_out_cycle[chirp_index] = cycle;
             chirps_done++;
-            chirps_done_total++;
             floors_valid = 1'b1;
             note_event(IRQ_DONE);
             done_chirp_queue.push_back(chirp_index);
@@ -1045,6 +1043,14 @@ module bojnurd_ims_tb;
 
     if (name == "workload") begin
       enable_bits = '0;
+      fork
+        begin
+          // chirp 1 is open while chirp 0's output leaves
+          wait (offer_seen[0]);
+          clk_steps(200);
+          poll_read(REG_STATUS, 32'h6, 32'h6, 20, "during chirp 0's output");
+        end
+      join_none
     end else begin
       set_irq_enable(3'b111);
     end
