@@ -50,6 +50,8 @@ module ims_sequencer #(
   output logic [1:0]      inv_mode,
   output logic [15:0]     inv_thresh,
   input  logic            inv_reads_done,
+  input  logic            adv,
+  input  logic            fi_valid,
   input  logic            exc_count_add,
   input  logic            chirp_done,
 
@@ -73,7 +75,7 @@ module ims_sequencer #(
 );
 
   localparam int CONFIG_BITS = 26;
-  localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {2'd1, 16'h0800, 5'd7, 3'd2};
+  localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {2'd1, 16'h0800, 5'(FRAMES / 2 - 1), 3'd2};
 
   // boundary registers
   logic        valid_pin;
@@ -198,8 +200,9 @@ module ims_sequencer #(
 
   // phase ownership
   // A phase is busy from its chirp's last word until the inverse pass has
-  // read its last channel. Near the end of a chirp the next words may open the
-  // other phase, so both must then be free.
+  // read its last channel. The word decided here comes after the one in the
+  // boundary register and the one that in_ready may take at the coming edge,
+  // so once those could finish the chirp it may open the other phase.
   logic [1:0] phase_busy;
   logic       job_end;
   logic       active_phase;
@@ -219,7 +222,7 @@ module ims_sequencer #(
     end
   end
 
-  assign near_end = chirp_open && (count >= 11'd2044);
+  assign near_end = chirp_open && !sync_event && ({1'b0, count} + {11'd0, accepted} + {11'd0, in_ready} >= 12'd2048);
   assign phase_free = !phase_busy[input_phase] && !(near_end && phase_busy[!input_phase]);
 
   // input credit
@@ -394,28 +397,40 @@ module ims_sequencer #(
   end
 
   // excised bins
-  // A job's count is complete when its last channel has been read, which is
-  // before that chirp's last output word leaves the block.
+  // The excision output may still hold the end of one chirp while the next
+  // one starts, so a chirp's count closes with its own last bin, 4 x F x N =
+  // 4096 bins after its first. That bin passes before the chirp's last output
+  // word, where the count is published.
+  logic        adv_last;
+  logic        bin_taken;
+  logic [11:0] bin_count;
   logic [31:0] excised_running;
-  logic [31:0] excised_job;
+  logic [31:0] excised_chirp;
   logic [31:0] excised_sum;
 
+  assign bin_taken = adv_last && fi_valid;
   assign excised_sum = excised_running + {31'd0, exc_count_add};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      adv_last <= 1'b0;
+      bin_count <= '0;
       excised_running <= '0;
-      excised_job <= '0;
+      excised_chirp <= '0;
       c_st_excised <= '0;
     end else begin
-      if (job_end) begin
+      adv_last <= adv;
+      if (bin_taken) begin
+        bin_count <= bin_count + 12'd1;
+      end
+      if (bin_taken && (bin_count == 12'd4095)) begin
         excised_running <= '0;
-        excised_job <= excised_sum;
+        excised_chirp <= excised_sum;
       end else begin
         excised_running <= excised_sum;
       end
       if (chirp_done) begin
-        c_st_excised <= excised_job;
+        c_st_excised <= excised_chirp;
       end
     end
   end
