@@ -90,7 +90,11 @@ bench:
 ci:
 	bash .ci/run
 
-# The whole flow and sign-off. The stages after placement are not written yet, so the sign-off run
-# reports their checks as failed until they are.
-signoff: place
+# whole flow and sign-off
+# The clock tree, routing and finishing stages are not written yet, so this stops after placement.
+build/pnr/final.odb: build/pnr/place.odb
+	@echo "build/pnr/final.odb: the clock tree, routing and finishing stages are not written yet" >&2
+	@exit 1
+
+signoff: build/pnr/final.odb
 	signoff run $(TOML) --out build/signoff

@@ -21,3 +21,17 @@ report_wns -digits 1 >> $report
 check_setup -verbose >> $report 2>@1
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# threshold voltage mix
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr counts $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set fh [open $report a]
+dict for {flavour count} $counts {
+  puts $fh [format "%-2s %7d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $fh
