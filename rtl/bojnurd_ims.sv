@@ -306,6 +306,7 @@ module bojnurd_ims #(
   ) u_excise (
     .clk            (clk),
     .rst_n          (rst_sync),
+    .test_en        (test_en),
     .inv_start      (inv_start),
     .inv_chan       (inv_chan),
     .inv_phase      (inv_phase),
@@ -351,6 +352,7 @@ module bojnurd_ims #(
   ) u_ola (
     .clk        (clk),
     .rst_n      (rst_sync),
+    .test_en    (test_en),
     .fo_valid   (fo_valid),
     .fo_first   (fo_first),
     .fo_data    (fo_data),
