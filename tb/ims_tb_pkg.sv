@@ -1,4 +1,4 @@
-// Constants and case-file layout shared by the Bojnurd-IMS top-level testbench
+// Constants and case-file layout of the Bojnurd-IMS top-level testbench
 `timescale 1ns/1ps
 
 package ims_tb_pkg;
