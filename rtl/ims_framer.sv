@@ -30,34 +30,68 @@ module ims_framer #(
   localparam int HALF = FRAME_LEN / 2;
   localparam int HOPS_HELD = 256 / FRAME_LEN;
 
+  // write request
+  // Every word is registered here first, with the bank enables and the
+  // half-word masks as separate flops, because each mask net otherwise
+  // reaches 128 macro pins.
+  logic        store_valid;
+  logic [10:0] store_index;
+  logic [31:0] store_data;
+  logic        store_phase;
+  logic        store_abort;
+  logic [1:0]  store_enable;
+  logic [1:0]  store_upper;
+  logic [1:0]  store_lower;
+  logic [6:0]  store_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+      store_abort <= 1'b0;
+      store_enable <= '0;
+    end else begin
+      store_valid <= word_valid;
+      store_abort <= chirp_abort;
+      store_enable[0] <= word_valid && !word_index[1];
+      store_enable[1] <= word_valid && word_index[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_index <= word_index;
+    store_data <= word_data;
+    store_phase <= word_phase;
+    store_upper[0] <= !word_index[1] && word_index[2];
+    store_upper[1] <= word_index[1] && word_index[2];
+    store_lower[0] <= !word_index[1] && !word_index[2];
+    store_lower[1] <= word_index[1] && !word_index[2];
+    store_address <= {word_index[0], word_index[8:3]};
+  end
+
   // write side
   logic [11:0] written;
   logic        write_phase;
   logic        previous_phase;
   logic        chirp_complete;
-  logic [6:0]  write_address;
-  logic [63:0] write_mask;
 
-  assign chirp_complete = word_valid && (word_index == 11'd2047);
-  assign write_address = {word_index[0], word_index[8:3]};
-  assign write_mask = word_index[2] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign chirp_complete = store_valid && (store_index == 11'd2047);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
-    end else if (word_valid) begin
-      written <= chirp_complete ? 12'd0 : {1'b0, word_index} + 12'd1;
-    end else if (chirp_abort) begin
+    end else if (store_valid) begin
+      written <= chirp_complete ? 12'd0 : {1'b0, store_index} + 12'd1;
+    end else if (store_abort) begin
       written <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      write_phase <= word_phase;
+    if (store_valid) begin
+      write_phase <= store_phase;
     end
     if (chirp_complete) begin
-      previous_phase <= word_phase;
+      previous_phase <= store_phase;
     end
   end
 
@@ -80,7 +114,7 @@ module ims_framer #(
   assign ready_count = 12'({next_frame, (LOGN + 1)'(0)}) + 12'(2 * FRAME_LEN - 3) + 12'(next_chan);
   assign next_ready = behind || (written >= ready_count);
   assign frame_end = active && (position == LOGN'(FRAME_LEN - 1));
-  assign start = next_ready && (!active || frame_end) && !(chirp_abort && !behind);
+  assign start = next_ready && (!active || frame_end) && !(store_abort && !behind);
   assign wrap = (next_chan == 2'd3) && (next_frame == LOGF'(FRAMES - 1));
 
   always_ff @(posedge clk) begin
@@ -98,7 +132,7 @@ module ims_framer #(
           behind <= 1'b0;
         end
       end
-      if (chirp_abort && !behind) begin
+      if (store_abort && !behind) begin
         next_frame <= '0;
         next_chan <= '0;
       end
@@ -132,7 +166,7 @@ module ims_framer #(
 
   // ring room
   // A word may go into hop h of the ring once frame group h - HOPS_HELD + 1,
-  // the last reader of that slot, has been read out. Up to four words are
+  // the last reader of that slot, has been read out. Up to five words are
   // already on their way when the sequencer acts on this flag.
   logic signed [7:0] groups_done;
   logic signed [7:0] write_hop;
@@ -145,7 +179,7 @@ module ims_framer #(
     if (active && (next_chan == 2'd0)) begin
       groups_done = groups_done - 8'sd1;
     end
-    write_hop = 8'(signed'({1'b0, (written + 12'd4) >> (LOGN + 1)}));
+    write_hop = 8'(signed'({1'b0, (written + 12'd5) >> (LOGN + 1)}));
   end
 
   always_ff @(posedge clk) begin
@@ -168,10 +202,10 @@ module ims_framer #(
 
   ims_sram_128x64 u_stage_0 (
     .clk           (clk),
-    .write_enable  (word_valid && !word_index[1]),
-    .write_address (write_address),
-    .write_data    ({word_data, word_data}),
-    .write_mask    (write_mask),
+    .write_enable  (store_enable[0]),
+    .write_address (store_address),
+    .write_data    ({store_data, store_data}),
+    .write_mask    ({{32{store_upper[0]}}, {32{store_lower[0]}}}),
     .read_enable   (active && !active_chan[1]),
     .read_address  (read_address),
     .read_data     (read_data[0])
@@ -179,10 +213,10 @@ module ims_framer #(
 
   ims_sram_128x64 u_stage_1 (
     .clk           (clk),
-    .write_enable  (word_valid && word_index[1]),
-    .write_address (write_address),
-    .write_data    ({word_data, word_data}),
-    .write_mask    (write_mask),
+    .write_enable  (store_enable[1]),
+    .write_address (store_address),
+    .write_data    ({store_data, store_data}),
+    .write_mask    ({{32{store_upper[1]}}, {32{store_lower[1]}}}),
     .read_enable   (active && active_chan[1]),
     .read_address  (read_address),
     .read_data     (read_data[1])
