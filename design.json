@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
