@@ -9,15 +9,22 @@ source flow/read_tech.tcl
 
 # constraints
 # OpenSTA only warns about a name that matches nothing, so its messages are read back.
-with_output_to_variable sdc_log { read_sdc $sdc }
+sta::redirect_string_begin
+if {[catch {read_sdc $sdc} message]} {
+  lappend failures "constraints: $message"
+}
+set sdc_log [sta::redirect_string_end]
 foreach line [split $sdc_log "\n"] {
   if {[regexp {not found|no valid objects} $line]} {
-    lappend failures "constraint: $line"
+    lappend failures "constraints: $line"
   }
 }
-with_output_to_variable setup_log { check_setup -verbose -unconstrained_endpoints }
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_log [sta::redirect_string_end]
 if {[regexp {unconstrained} $setup_log]} {
-  lappend failures "timing: [string trim $setup_log]"
+  puts $setup_log
+  lappend failures "timing: [lindex [split [string trim $setup_log] "\n"] 0]"
 }
 
 # macros
@@ -68,7 +75,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "grid $net: $message"
   }
 }
