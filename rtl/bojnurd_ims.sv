@@ -284,6 +284,7 @@ module bojnurd_ims #(
   ) u_floor (
     .clk          (clk),
     .rst_n        (rst_sync),
+    .test_en      (test_en),
     .floor_start  (floor_start),
     .floor_chan   (floor_chan),
     .floor_phase  (floor_phase),

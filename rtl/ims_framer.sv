@@ -186,7 +186,7 @@ module ims_framer #(
     if (!rst_n) begin
       stage_room <= 1'b0;
     end else begin
-      stage_room <= write_hop <= groups_done + 8'(HOPS_HELD - 2);
+      stage_room <= (write_hop <= groups_done + 8'(HOPS_HELD - 2));
     end
   end
 
