@@ -53,20 +53,23 @@ synth: build/synth/bojnurd_ims.v build/synth/cells_by_unit_64.rpt build/synth/ti
 
 cell-counts: build/synth/cells_by_unit_64.rpt build/synth/cells_by_unit_32.rpt
 
-# floorplan, power grid and placement
+# floorplan, scan swap, power grid and placement
 PNR_ENV := NETLIST=build/synth/bojnurd_ims.v SDC=constraints/flow.sdc PNR_DIR=build/pnr
+PNR_COMMON := $(wildcard flow/libraries.tcl flow/scan_lib.tcl) flow/read_tech.tcl $(wildcard constraints/*.sdc)
 
-build/pnr/floorplan.sha: flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_*.tcl) flow/read_tech.tcl \
-  $(wildcard constraints/*.sdc) build/synth/inputs.sha FORCE | build/synth/bojnurd_ims.v
+build/pnr/floorplan.sha: flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PNR_COMMON) \
+  build/synth/inputs.sha FORCE | build/synth/bojnurd_ims.v
 	$(call stamp,)
 
 build/pnr/pdn.odb: build/pnr/floorplan.sha
 	$(PNR_ENV) $(OPENROAD) -log build/pnr/floorplan.log flow/floorplan.tcl
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/scan_swap.log flow/scan_swap.tcl
 	$(PNR_ENV) $(OPENROAD) -log build/pnr/pdn.log flow/pdn.tcl
 
 floorplan: build/pnr/pdn.odb
 
-build/pnr/place.sha: flow/place.tcl build/pnr/floorplan.sha FORCE | build/pnr/pdn.odb
+build/pnr/place.sha: flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/report_place.tcl) \
+  build/pnr/floorplan.sha FORCE | build/pnr/pdn.odb
 	$(call stamp,)
 
 build/pnr/place.odb: build/pnr/place.sha

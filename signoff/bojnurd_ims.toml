@@ -122,6 +122,51 @@ modes = ["shift"]
 output_ns = [0.0, 0.47]
 load_ff = 10
 
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn asserts asynchronously at both flops of u_hrst_sync (ims_reset_sync) and is released through them, so the register logic is released at the second hclk edge after the pin rises. The first stage also drives logic, as the design review R3 fix requires: it gates ahb_hreadyout high and ahb_hrdata to 0 during hresetn, and it keeps an address phase taken at the first edge after the pin rises. The reset scheme's chain rule does not allow that, so this entry is not verified by structure. The unit testbench releases hresetn at 49 phases of hclk with an address phase at the first edge."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously at both flops of u_rst_sync (ims_reset_sync) and is released through them, so the clk logic is released at the second clk edge after the pin rises. The first stage also lets the sequencer keep a chirp_sync sampled at the first edge (design review R3), and the released output gates in_ready and out_valid after their flops (design review R4). The reset scheme's chain rule does not allow the first stage to feed logic, so this entry is not verified by structure. The top-level testbench covers it in its rst run."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.clk_held", "u_cdc.hclk_held"]
+reason = "Each domain's reset state, registered in its own clock, reaches the other domain through a two-flop ims_sync (u_cdc.u_clk_held_sync, u_cdc.u_hclk_held_sync). ims_cdc returns its handshakes to idle only while both domains are seen in reset, and takes no message while hclk is seen in reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "Level request (hclk) and acknowledge (clk) of the configuration and interrupt message path, each through a two-flop ims_sync (u_cdc.u_request_sync, u_cdc.u_acknowledge_sync). Four-phase: each level holds until the other side has answered it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snapshot_request", "u_cdc.snapshot_acknowledge"]
+reason = "Level request (clk) and acknowledge (hclk) of the status snapshot path, each through a two-flop ims_sync (u_cdc.u_snapshot_request_sync, u_cdc.u_snapshot_acknowledge_sync). Four-phase, as the message path."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.transfer_*"]
+reason = "Message transfer register, loaded in hclk only at a send while the message handshake is idle, so it holds from before the request rises until the acknowledge has come back. The clk side copies it into c_mode to c_irq_clear, and sets c_cfg_valid or c_irq_valid, only in the cycle where the synchronized request is high and its acknowledge is still low."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_irq", "u_cdc.snapshot_status", "u_cdc.snapshot_chirps", "u_cdc.snapshot_aborts", "u_cdc.snapshot_dropped", "u_cdc.snapshot_excised"]
+reason = "Status snapshot register, loaded in clk only when the snapshot handshake is idle, so it holds until the acknowledge has come back. The hclk side copies it into h_st_* only in the cycle where the synchronized request is high and its acknowledge is still low."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]"]
+reason = "every access is a word access to a register of at most 16 bits, so the interface ignores these bits"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
