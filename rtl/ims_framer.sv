@@ -283,10 +283,15 @@ module ims_framer #(
   end
 
   // window multiply
+  // Each 16x16 product is kept as two partial products against the upper and
+  // lower coefficient byte, and the next stage adds them with the rounding
+  // constant, so neither stage carries a full multiplier and adder.
   logic               product_valid;
   logic               product_first;
-  logic signed [30:0] product_i;
-  logic signed [30:0] product_q;
+  logic signed [24:0] high_i;
+  logic signed [24:0] low_i;
+  logic signed [24:0] high_q;
+  logic signed [24:0] low_q;
   logic [TAGW-1:0]    product_tag;
 
   always_ff @(posedge clk) begin
@@ -299,17 +304,23 @@ module ims_framer #(
 
   always_ff @(posedge clk) begin
     product_first <= sample_first;
-    product_i <= 31'($signed(sample_value[31:16]) * $signed({1'b0, coefficient}));
-    product_q <= 31'($signed(sample_value[15:0]) * $signed({1'b0, coefficient}));
+    high_i <= 25'($signed(sample_value[31:16]) * $signed({1'b0, coefficient[15:8]}));
+    low_i <= 25'($signed(sample_value[31:16]) * $signed({1'b0, coefficient[7:0]}));
+    high_q <= 25'($signed(sample_value[15:0]) * $signed({1'b0, coefficient[15:8]}));
+    low_q <= 25'($signed(sample_value[15:0]) * $signed({1'b0, coefficient[7:0]}));
     product_tag <= sample_tag;
   end
 
   // round and send
+  logic signed [32:0] sum_i;
+  logic signed [32:0] sum_q;
   logic signed [15:0] rounded_i;
   logic signed [15:0] rounded_q;
 
-  assign rounded_i = 16'((product_i + 31'sd16384) >>> 15);
-  assign rounded_q = 16'((product_q + 31'sd16384) >>> 15);
+  assign sum_i = (33'(high_i) <<< 8) + 33'(low_i) + 33'sd16384;
+  assign sum_q = (33'(high_q) <<< 8) + 33'(low_q) + 33'sd16384;
+  assign rounded_i = 16'(sum_i >>> 15);
+  assign rounded_q = 16'(sum_q >>> 15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
