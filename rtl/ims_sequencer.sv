@@ -342,7 +342,6 @@ module ims_sequencer #(
           if (job_waiting) begin
             step <= WAIT;
             active_phase <= job_phase;
-            active_chan <= '0;
           end
         end
         WAIT: begin
@@ -361,6 +360,7 @@ module ims_sequencer #(
           end
         end
         default: begin
+          // After channel 3 the count wraps to 0, ready for the next job.
           if (inv_reads_done) begin
             step <= (active_chan == 2'd3) ? IDLE : WAIT;
             active_chan <= active_chan + 2'd1;
