@@ -362,8 +362,12 @@ module ims_sequencer #(
         default: begin
           // After channel 3 the count wraps to 0, ready for the next job.
           if (inv_reads_done) begin
-            step <= (active_chan == 2'd3) ? IDLE : WAIT;
             active_chan <= active_chan + 2'd1;
+            if (active_chan == 2'd3) begin
+              step <= IDLE;
+            end else begin
+              step <= WAIT;
+            end
           end
         end
       endcase
