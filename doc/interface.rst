@@ -100,7 +100,9 @@ Registers
 ---------
 
 Every access is a 32-bit word access at ``ahb_haddr[11:2]``. ``ahb_hsize`` is
-ignored and ``ahb_hresp`` is always OKAY. Unlisted addresses read 0 and
+ignored and ``ahb_hresp`` is always OKAY. Every AHB input is registered, so a
+NONSEQ or SEQ transfer has two wait states. An IDLE transfer gets a zero-wait
+OKAY. Unlisted addresses read 0 and
 ignore writes. Writes to read-only registers are ignored.
 
 =======  ==========  ======  ==========  ========================================================
@@ -144,7 +146,9 @@ The event bits are kept in the ``clk`` domain. Bit 0 is set when a chirp's
 last output word is sent, bit 1 when a chirp is aborted, bit 2 when a word is
 dropped. ``irq`` is high while any set bit is enabled. Writes to IRQ_EN and
 IRQ_STATUS go to the ``clk`` side through the same transfer path and take
-effect when they arrive. A write of 1 to an IRQ_STATUS bit clears it. An event
+effect when they arrive. Each such write carries the current IRQ_EN value as
+well, so after ``hresetn`` alone the ``clk`` side keeps its enables until the
+next write to IRQ_EN or IRQ_STATUS sends the reset value. A write of 1 to an IRQ_STATUS bit clears it. An event
 in the same cycle as its clear leaves the bit set.
 
 Status
@@ -153,7 +157,8 @@ Status
 IRQ_STATUS, STATUS and the counters are copied from the ``clk`` side as
 snapshots through a second request and acknowledge pair. A new snapshot
 starts as soon as the previous one is acknowledged, so a read shows the
-``clk`` side state of no more than 12 ``hclk`` cycles before.
+``clk`` side state of no more than 13 ``hclk`` cycles before. A bit cleared by
+a write to IRQ_STATUS can therefore still read 1 for up to 13 cycles.
 
 Resets
 ------
@@ -173,6 +178,15 @@ IRQ_STATUS, counters, ``irq``         cleared                                   
 ``hclk`` registers                    unaffected, AHB stays usable                    reset values
 transfer in flight                    completes once ``rst_n`` is released            completes
 ====================================  ==============================================  ==============================================
+
+The ``clk`` side's copy of IRQ_EN returns to 0 with ``rst_n``, so software
+writes IRQ_EN again after it. A write to COMMIT, IRQ_EN or IRQ_STATUS during
+``rst_n`` waits with ``ahb_hreadyout`` low until ``rst_n`` is released.
+COMMIT reads 1 after ``hresetn`` until a transfer started before it has
+completed.
+
+At power-on both resets must be low together for at least 10 ns with both
+clocks running. Only both resets together return the two handshakes to idle.
 
 While its domain is in reset, no port accepts a transfer. ``in_ready`` and
 ``out_valid`` fall as soon as ``rst_n`` falls, without waiting for a clock
