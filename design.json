@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/synth.tcl",
+    "config": "Makefile",
     "sdc": [
       "constraints/flow.sdc"
     ]
