@@ -382,7 +382,7 @@ module ims_sequencer #(
 
   assign floor_chan = active_chan;
   assign floor_phase = active_phase;
-  assign floor_rank = (job_config[7:3] > 5'(FRAMES - 1)) ? 5'(FRAMES - 1) : job_config[7:3];
+  assign floor_rank = job_config[7:3];
   assign floor_smooth = job_config[2:0];
   assign inv_chan = active_chan;
   assign inv_phase = active_phase;
