@@ -128,6 +128,8 @@ def write_floor(directory, passes, length):
         rank_value = model.rank(power, k)
         updated = model.floor_update(floor, rank_value, smooth, init)
         after, mask = model.excise(stored, power, updated, mode, thresh)
+        after[0] = stored[0]
+        mask[0] = False
 
         configs.append(config_word(mode, thresh, rank, smooth, init))
         spectra.append(pack(stored, 16))
