@@ -17,8 +17,8 @@ all: place
 # that hash changes, so a checkout laid anew, with new file dates, rebuilds nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # technology set-up
