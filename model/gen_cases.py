@@ -28,6 +28,12 @@ def interference(rng, noise_level=24, tone_count=2, burst_count=(6, 11)):
     return signals.beat_signal(rng, noise_level, tone_count, int(rng.integers(*burst_count)))
 
 
+def periodic(rng, amplitude, period=32):
+    """A random sequence of one hop repeated, so frames 1 to F-1 of each channel are equal."""
+    base = rng.integers(-amplitude, amplitude + 1, (period, model.CHANNELS, 2))
+    return np.tile(base, (model.SAMPLES // period, 1, 1))
+
+
 def config(mode=1, thresh=0x0800, rank=7, smooth=2):
     return {"mode": mode, "thresh": thresh, "rank": rank, "smooth": smooth}
 
@@ -53,6 +59,9 @@ def case_rank(rng):
         Chirp(interference(rng), config=config(1, 0x0800, 0, 2)),
         Chirp(interference(rng), config=config(1, 0x0800, 15, 2)),
         Chirp(interference(rng), config=config(1, 0x0800, 7, 0)),
+        # Every bin of frames 1 to F-1 equals its rank, so with T = 1.0 and no smoothing
+        # each one sits exactly on the threshold and a rank one LSB low excises it.
+        Chirp(periodic(rng, 3000), config=config(1, 0x0100, 7, 0)),
     ]
 
 
