@@ -80,7 +80,7 @@ foreach net {VDD VSS} {
   }
 }
 
-foreach failure $failures {
+foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"
 }
 puts "check_place: [llength $failures] failures"
