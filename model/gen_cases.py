@@ -57,7 +57,7 @@ def case_clip(rng):
 def case_rank(rng):
     return [
         Chirp(interference(rng), config=config(1, 0x0800, 0, 2)),
-        Chirp(interference(rng), config=config(1, 0x0800, 15, 2)),
+        Chirp(interference(rng), config=config(1, 0x0800, 16, 2)),
         Chirp(interference(rng), config=config(1, 0x0800, 7, 0)),
         # Every bin of frames 1 to F-1 equals its rank, so with T = 1.0 and no smoothing
         # each one sits exactly on the threshold and a rank one LSB low excises it.

@@ -1110,12 +1110,19 @@ module bojnurd_ims_tb;
     check_read(REG_DROPPED, 32'(dropped_expected), "end of run");
     check_read(REG_STATUS, {29'h0, 1'b0, chirp_open, floors_valid}, "end of run");
     check_read(REG_IRQ_STATUS, 32'(event_bits), "end of run");
-    if (event_bits != 0 && enable_bits == 0) begin
-      set_irq_enable(event_bits);
+
+    // Each enable alone, then all three
+    for (int b = 0; b < 3; b++) begin
+      set_irq_enable(3'(1 << b));
       clk_steps(IRQ_LAG + 4);
-      if (irq !== 1'b1) begin
-        fail("irq stays low after IRQ_EN enabled a set IRQ_STATUS bit");
+      if (irq !== event_bits[b]) begin
+        fail($sformatf("irq=%b with only IRQ_EN bit %0d set and IRQ_STATUS %03b", irq, b, event_bits));
       end
+    end
+    set_irq_enable(3'b111);
+    clk_steps(IRQ_LAG + 4);
+    if (irq !== |event_bits) begin
+      fail($sformatf("irq=%b with every enable set and IRQ_STATUS %03b", irq, event_bits));
     end
     clear_irq_status(3'b111);
     clk_steps(IRQ_LAG + 4);
@@ -1212,10 +1219,13 @@ module bojnurd_ims_tb;
     check_read(REG_IRQ_EN, 32'h0, what);
   endtask
 
+  // chirp_sync is held high for the whole reset and falls as rst_n rises, so it is
+  // sampled high only at edges where the pin is low, and must open no chirp
   task automatic clk_reset_pulse();
     @(posedge clk);
     #0.3;
     rst_n = 1'b0;
+    chirp_sync = 1'b1;
     chirp_open = 1'b0;
     chirps_done = 0;
     aborts_expected = 0;
@@ -1224,10 +1234,12 @@ module bojnurd_ims_tb;
     event_bits = '0;
     irq_expect = 1'b0;
     irq_since = cycle;
+    enable_bits = '0;
     check_hclk_registers("read while rst_n is low");
     clk_steps(3);
     #0.2;
     rst_n = 1'b1;
+    chirp_sync = 1'b0;
     clk_steps(4);
   endtask
 
@@ -1429,6 +1441,44 @@ module bojnurd_ims_tb;
     check_read(REG_STATUS, 32'h0, "after rst_n");
     check_read(REG_CHIRPS, 32'h0, "after rst_n");
     check_read(REG_ID, ID_VALUE, "after rst_n");
+
+    // Words with no sync after that reset are dropped
+    for (int k = 0; k < 3; k++) begin
+      offer_word(32'h0005_0000 + 32'(k), 1'b0, accept_cycle, waited);
+    end
+    poll_read(REG_DROPPED, 32'd3, 32'hFFFF_FFFF, 20, "words after a sync held through rst_n");
+    check_read(REG_STATUS, 32'h0, "words after a sync held through rst_n");
+    check_read(REG_IRQ_STATUS, 32'h4, "words after a sync held through rst_n");
+
+    // hresetn alone while words are dropped. Until the first snapshot after the release
+    // the counters read 0, and from then on the count taken during the reset.
+    ahb_lock();
+    hclk_step();
+    hresetn = 1'b0;
+    repeat (10) hclk_step();
+    for (int k = 0; k < 4; k++) begin
+      offer_word(32'h0006_0000 + 32'(k), 1'b0, accept_cycle, waited);
+    end
+    event_hcycle = hcycle;
+    while (hcycle < event_hcycle + 16) begin
+      hclk_step();
+    end
+    #0.4;
+    hresetn = 1'b1;
+    shadow_reset();
+    ahb_unlock();
+    for (int i = 0; i < 12; i++) begin
+      ahb_read(REG_DROPPED, data);
+      if (data !== 32'd0 && data !== 32'd7) begin
+        fail($sformatf("DROPPED reads %08h after hresetn, expected 0 before the first snapshot and 7 after it", data));
+      end
+      if (data === 32'd7) begin
+        break;
+      end
+    end
+    check_read(REG_DROPPED, 32'd7, "after hresetn with words dropped during it");
+    check_read(REG_IRQ_STATUS, 32'h4, "after hresetn with words dropped during it");
+    regs_reset_values("after hresetn with words dropped during it");
   endtask
 
   // Watchdog
