@@ -3,7 +3,6 @@
 
 import argparse
 import gzip
-import hashlib
 import os
 import re
 import sys
