@@ -13,8 +13,10 @@ set block [[$floorplan getChip] getBlock]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set taller [expr {[$core dy] / 10}]
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + $taller}]]
-$block setCoreArea [odb::Rect_create [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + $taller}]]
+$die set_yhi [expr {[$die yMax] + $taller}]
+$core set_yhi [expr {[$core yMax] + $taller}]
+$block setDieArea $die
+$block setCoreArea $core
 odb::write_db $floorplan $fault_dir/floorplan.odb
 
 # Placement
