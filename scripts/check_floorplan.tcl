@@ -185,6 +185,43 @@ for {set chan 0} {$chan < 4} {incr chan} {
     [$east getOrient] $gap]
 }
 
+# Units
+# The registers of each unit must sit where the floorplan puts the unit:
+# the forward path in the west, the inverse path in the east, floor and
+# excision in the middle, the bank's logic among the macros and the
+# sequencer and registers under the north edge. Each window is given as
+# fractions of the core, for the median register.
+set windows {
+  u_framer    {0.0 0.4 0.3 1.0}
+  u_fft_fwd   {0.0 0.45 0.3 1.0}
+  u_floor     {0.3 0.75 0.2 1.0}
+  u_excise    {0.35 0.85 0.3 1.0}
+  u_fft_inv   {0.55 1.0 0.3 1.0}
+  u_ola       {0.7 1.0 0.3 1.0}
+  u_spectrum  {0.0 1.0 0.0 0.5}
+  u_sequencer {0.0 1.0 0.6 1.0}
+  u_regs      {0.0 1.0 0.75 1.0}
+  u_cdc       {0.0 1.0 0.75 1.0}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^(u_[a-z_]+)\.} [clean [$inst getName]] -> unit]} {
+    lassign [$inst getLocation] x y
+    lappend unit_x($unit) [expr {double($x - [$core xMin]) / [$core dx]}]
+    lappend unit_y($unit) [expr {double($y - [$core yMin]) / [$core dy]}]
+  }
+}
+foreach {unit window} $windows {
+  if {![info exists unit_x($unit)]} {
+    check 0 "$unit has no registers"
+    continue
+  }
+  lassign $window x0 x1 y0 y1
+  set x [lindex [lsort -real $unit_x($unit)] [expr {[llength $unit_x($unit)] / 2}]]
+  set y [lindex [lsort -real $unit_y($unit)] [expr {[llength $unit_y($unit)] / 2}]]
+  check [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}] \
+    [format "%s median register at %.2f, %.2f of the core (window x %.2f-%.2f, y %.2f-%.2f)" $unit $x $y $x0 $x1 $y0 $y1]
+}
+
 # Port edges
 set sides {
   west  {in_valid in_ready in_data*}
@@ -236,9 +273,11 @@ set settings 0
 foreach script [glob flow/*.tcl] {
   set text [read [set channel [open $script]]]
   close $channel
-  foreach {line layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
-    incr settings
-    check [regexp {^M[1-7]-M[1-7]$} $layers] "[file tail $script]: signal layers $layers"
+  foreach line [regexp -all -inline {set_routing_layers[^\n]*} $text] {
+    foreach {option kind layers} [regexp -all -inline {\-(signal|clock)\s+(\S+)} $line] {
+      incr settings
+      check [regexp {^M[1-7]-M[1-7]$} $layers] "[file tail $script]: $kind layers $layers"
+    }
   }
 }
 check [expr {$settings > 0}] "$settings routing layer settings in flow/"
