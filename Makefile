@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench ci signoff FORCE
+.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench test signoff FORCE
 
 export TMPDIR ?= /tmp
 THREADS ?= 4
@@ -90,8 +90,8 @@ cases:
 bench:
 	signoff run $(TOML) --only lock,design,bench --out build/signoff_bench
 
-ci:
-	bash .ci/run
+test:
+	bash scripts/run_checks.sh
 
 # whole flow and sign-off
 # The clock tree, routing and finishing stages are not written yet, so this stops after placement.

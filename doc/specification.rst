@@ -256,6 +256,104 @@ only if the output is accepted at about one word per three cycles on average
 over a channel (design review R9). the *Bojnurd-IMS interface* document states this as an
 integration condition.
 
+Clocks, resets and crossings
+----------------------------
+
+``clk`` runs the datapath, the sequencer and both sample streams. ``hclk``
+runs only the AHB-Lite slave and its registers. The two are asynchronous. In
+shift mode both are 10 ns.
+
+============  =======  ==============  ==========================================
+clock         period   uncertainty     registers
+============  =======  ==============  ==========================================
+``clk``       941 ps   28 ps setup,    about 10,700, of which the inverse side,
+                       8 ps hold       the floor lanes and the excision queue are
+                                       behind clock gates
+``hclk``      2.5 ns   28 ps setup,    about 460 (registers, transfer and
+                       8 ps hold       snapshot registers of the crossing)
+============  =======  ==============  ==========================================
+
+Configuration and interrupt messages cross from ``hclk`` to ``clk`` as a
+transfer register qualified by a level request, and status comes back the same
+way as snapshots. Each request and acknowledge passes a two-flop synchronizer
+(``ims_sync``). The constraints bound every crossing path to one ``clk``
+period and drop its hold check, which is safe because the transfer register is
+stable from before its request rises until the acknowledge returns.
+
+Each reset has its own two-flop synchronizer (``ims_reset_sync``) with
+asynchronous assertion. Its first stage tells the boundary registers that the
+pin has risen, so a request in the first cycle after a reset is held (design
+review R3). All other flops reset synchronously or not at all, because no
+ASAP7 scan flop has an asynchronous reset.
+
+Clock gates are ``ims_clock_gate`` wrappers around the kit's integrated clock
+gate. Their test enable is ``scan_en | test_mode``. The inverse FFT, the
+excision queue, the overlap-add buffer and the floor lanes are gated, the
+first by the inverse side's advance signal and the rest by their load enables.
+
+Test
+----
+
+Every flop but the four reset synchronizer flops and the twelve flops of the
+crossing synchronizers is scanned. Synthesis maps flops to DFFHQN cells, and a
+flow script swaps them for SDFH cells after the floorplan, because the kit has
+no scan flop with Q and the tool's own scan insertion does not work with this
+kit. Eight chains are stitched by location after global placement. Chains 0
+to 6 hold the ``clk`` registers and chain 7 the ``hclk`` registers, so no
+chain crosses a clock domain and no lockup latch is needed. SDFH has only an
+inverted output, so every chain inverts at each flop, and the scan shift test
+must allow for it.
+
+In the sign-off mode ``shift`` both clocks are 10 ns and ``scan_en`` and
+``test_mode`` are held at 1 by case analysis. The flow's own constraints leave
+both free, because OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1 and the flow would then leave shift hold on gated
+registers unrepaired (design review R8).
+
+Floorplan
+---------
+
+The outline follows the spectrum bank. Its eight 256x128 macros (16.72 x
+84 um, pins on one edge in M4) stand along the south edge as four pairs, one
+pair per channel holding both phases. The west macro of each pair is mirrored
+so that both pin edges face a 20 um channel between them, where the read
+capture flops and write buffers sit. The core width is the bank's width,
+8 x 16.72 + 4 x 20 = 213.8 um. The core height then comes from 56% starting
+utilization of the synthesized cells and macros, which gives 190.3 um, an
+aspect of 1.12. A 2:1 outline would leave only 42 um above the bank, too
+little for the 42 um tall 256x32 and its halo (design review R10).
+
+Above the bank the data flow runs west to east. The framer with its two
+128x64 macros (a facing pair) and the forward FFT with its 32x46 sit in the
+west, near the input pins. The 256x32 floor memory stands on the two middle
+bank macros with its pins towards excision. The inverse FFT with its 32x46
+and the overlap-add sit in the east, near the output pins. The sequencer and
+registers sit under the north edge with the AHB, ``chirp_sync`` and ``irq``
+pins. Clock, reset and scan pins enter through the mouths of the bank's
+channels on the south edge.
+
+Every macro has a 1.08 um halo. A soft blockage of 3 um along each macro pin
+edge keeps global placement clear, so that hold and repair buffers of the
+macro pins can be legalized there. Gaps between macros and the core edge are
+at least 18 um, because rows under 14 um get no tap cells.
+
+The grid uses M1 and M2 rails, M5 and M6 straps at 5.4 um (M5 crossing the
+macros' M4 supply pins), M7 risers and an M8 and M9 mesh at 21.6 um that
+carries the block's supply pins. Signals use M2 to M7, clocks M4 to M7.
+
+Size
+----
+
+The plan estimated about 50,000 placed cells. The first synthesis of the full
+RTL at ``FRAME_LEN`` 64 gave about 79,000 cells (21,800 um2 with 12,350 um2 of
+macros), and placement about 93,000 with taps and repair buffers. The two FFTs
+take about 22,500 cells each against 11,000 planned, mostly in the twiddle
+multipliers and prefix adders that the 941 ps period needs. At ``FRAME_LEN``
+32 the FFTs shrink but the rank lanes double in depth, and the total moves by
+a few percent only (the counts are in runs/). The block is therefore built at
+``FRAME_LEN`` 64, the value nearest the planned size, and is about 1.8 times
+the planned cell count.
+
 Measured figures
 ----------------
 

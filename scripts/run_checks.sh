@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Project checks: bench, mutants and coverage beside the flow through placement, then the gates on the
+# placed design. Every step runs even when an earlier one fails, and the last line counts them.
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+step model python3 model/test_model.py
+step cases python3 model/gen_cases.py --check
+
+# The functional checks and the flow run side by side, on 4 and 10 threads.
+signoff run signoff/bojnurd_ims.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci \
+  > build/ci/functional.log 2>&1 &
+functional_job=$!
+functional_start=$SECONDS
+step flow make place THREADS=10
+if wait $functional_job; then
+  passed=$((passed + 1))
+  echo "PASS functional (lock, design, bench, mutants, coverage; $((SECONDS - functional_start)) s or less)"
+else
+  failed=$((failed + 1))
+  echo "FAIL functional, last lines of build/ci/functional.log:"
+  tail -n 40 build/ci/functional.log
+fi
+
+step placed_checks env PNR_DIR=build/pnr SDC=constraints/flow.sdc openroad -no_init -exit flow/check_place.tcl
+step early signoff run signoff/bojnurd_ims.toml --early build/pnr/place.odb
+step floorplan_check env PNR_DIR=build/pnr openroad -no_init -exit scripts/check_floorplan.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
