@@ -32,11 +32,18 @@ set summary [open $report_dir/place_units.rpt w]
 puts $summary [format "%-12s %9s %10s %9s" unit registers "setup ps" "hold ps"]
 foreach unit [lsort [array names unit_registers]] {
   set inputs [get_pins -of_objects $unit_registers($unit) -filter "direction == input"]
-  # A path end lives only until the next search, so its slack is read at once.
+  # Each path group gives its own worst path. A path end lives only until
+  # the next search, so the slacks are read at once.
   set slack {}
   foreach delay {max min} {
-    set path [lindex [find_timing_paths -to $inputs -path_delay $delay] 0]
-    lappend slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+    set worst ""
+    foreach path [find_timing_paths -to $inputs -path_delay $delay] {
+      set value [get_property $path slack]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    lappend slack [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
   }
   lassign $slack setup_slack hold_slack
   puts $summary [format "%-12s %9d %10s %9s" $unit [llength $unit_registers($unit)] $setup_slack $hold_slack]
