@@ -50,6 +50,9 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "core %.3f x %.3f um (%.0f um2, aspect %.2f)" $core_width $core_height \
   [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
+if {max($core_width / $core_height, $core_height / $core_width) > 2.0} {
+  error "the core is further from square than 2:1"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -114,6 +117,9 @@ set stage_height [expr {[[$stage_0 getMaster] getHeight] / double($dbu)}]
 set framer_x [expr {$core_x0 + $gap}]
 set framer_channel $gap
 set framer_y [expr {$band_middle - $stage_height / 2}]
+if {$framer_y < $bank_top + $gap} {
+  error "the band above the bank is too low for the framer's staging pair"
+}
 place_at $stage_0 $framer_x $framer_y MY
 place_at $stage_1 [expr {$framer_x + $stage_width + $framer_channel}] $framer_y R0
 
