@@ -51,4 +51,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the tie, scan, port and repair cells added above
+global_connect
+
 write_db $pnr_dir/place.odb
