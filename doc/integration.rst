@@ -1,0 +1,58 @@
+Bojnurd-IMS integration notes
+=============================
+
+The SoC carries two instances of the block, one for each four-channel receive
+group. Each instance is a flat hard macro with its own clock tree, registers
+and memories, and the two share nothing.
+
+Clocks and resets
+-----------------
+
+=============  =========  =====================================================
+signal         value      condition
+=============  =========  =====================================================
+``clk``        941 ps     from the decimation chain's clock, 28 ps setup and 8 ps hold uncertainty
+``hclk``       2.5 ns     the AHB clock, asynchronous to ``clk``
+``rst_n``      active low asserted asynchronously, released through the block's own synchronizer
+``hresetn``    active low asserted asynchronously, released through the block's own synchronizer
+=============  =========  =====================================================
+
+At power-on both resets must be low together for at least 10 ns with both
+clocks running. Afterwards either reset may be used alone, with the outcome
+given in the *Bojnurd-IMS interface* document.
+
+Streams and throughput
+----------------------
+
+The input budget is 376 ps and the output budget 424 ps, both in each
+direction. The block accepts at most one input word per three cycles on
+average. Range processing must accept output words at about one per three
+cycles on average over a channel when the input arrives at one word per four
+cycles. Below that, ``in_ready`` backs off and the decimation chain must hold
+its words. No word is lost either way.
+
+Registers and interrupt
+-----------------------
+
+The AHB-Lite slave has a 12-bit address space and two wait states on every
+transfer. ``irq`` is a level output in the ``clk`` domain with a 470 ps
+budget, so the interrupt controller must synchronize it if it runs on another
+clock. After ``rst_n`` software must write IRQ_EN and commit the
+configuration again.
+
+Physical view
+-------------
+
+The outline, pins and grid are described in the *Bojnurd-IMS specification*
+(section Floorplan). Pins are on M4 (east and west) and M5 (north and south).
+Signals and clocks use M2 to M7, so the SoC may route over the block on M8
+and M9 only where it does not touch the block's own M8 and M9 mesh, which
+carries the VDD and VSS pins. The SoC grid must land on that mesh.
+
+Test
+----
+
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+are clocked by ``clk`` and chain 7 by ``hclk``. In shift both clocks run at
+10 ns with ``scan_en`` and ``test_mode`` high. The chains invert at every
+flop, because the kit's scan flop has only an inverted output.
