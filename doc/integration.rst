@@ -8,14 +8,14 @@ and memories, and the two share nothing.
 Clocks and resets
 -----------------
 
-=============  =========  =====================================================
-signal         value      condition
-=============  =========  =====================================================
-``clk``        941 ps     from the decimation chain's clock, 28 ps setup and 8 ps hold uncertainty
-``hclk``       2.5 ns     the AHB clock, asynchronous to ``clk``
-``rst_n``      active low asserted asynchronously, released through the block's own synchronizer
-``hresetn``    active low asserted asynchronously, released through the block's own synchronizer
-=============  =========  =====================================================
+=============  ===========  =====================================================
+signal         value        condition
+=============  ===========  =====================================================
+``clk``        941 ps       from the decimation chain's clock, 28 ps setup and 8 ps hold uncertainty
+``hclk``       2.5 ns       the AHB clock, asynchronous to ``clk``
+``rst_n``      active low   asserted asynchronously, released through the block's own synchronizer
+``hresetn``    active low   asserted asynchronously, released through the block's own synchronizer
+=============  ===========  =====================================================
 
 At power-on both resets must be low together for at least 10 ns with both
 clocks running. Afterwards either reset may be used alone, with the outcome
