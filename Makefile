@@ -75,7 +75,10 @@ build/pnr/place.sha: flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/report_
 build/pnr/place.odb: build/pnr/place.sha
 	$(PNR_ENV) $(OPENROAD) -log build/pnr/place.log flow/place.tcl
 
-place: build/pnr/place.odb
+build/pnr/reports/place_slack.rpt: build/pnr/place.odb
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/report_place.log flow/report_place.tcl
+
+place: build/pnr/place.odb build/pnr/reports/place_slack.rpt
 
 early: build/pnr/place.odb
 	signoff run $(TOML) --early build/pnr/place.odb
