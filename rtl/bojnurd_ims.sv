@@ -1,7 +1,7 @@
 // Bojnurd-IMS interference suppressor, top level
 
 module bojnurd_ims #(
-  parameter  int FRAME_LEN = 64,
+  parameter  int FRAME_LEN = 32,
   localparam int LOGN      = $clog2(FRAME_LEN),
   localparam int TAGW      = 3 + $clog2(1024 / FRAME_LEN)
 ) (

@@ -5,6 +5,11 @@ package ims_tb_pkg;
 
   localparam int CHIRP_WORDS = 2048;
   localparam int CHANNEL_WORDS = 512;
+
+  // The block is checked at its default frame length, which the cases also hold
+  localparam int FRAME_LEN = 32;
+  localparam int FRAMES = 1024 / FRAME_LEN;
+
   localparam int MAX_LINES = 64;
   localparam int MAX_IN_WORDS = 65536;
   localparam int MAX_OUT_WORDS = 32768;
@@ -24,10 +29,10 @@ package ims_tb_pkg;
   localparam logic [11:0] REG_DROPPED = 12'h02C;
   localparam logic [11:0] REG_EXCISED = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h494D_0040;
+  localparam logic [31:0] ID_VALUE = {16'h494D, 8'h00, 8'(FRAME_LEN)};
   localparam logic [31:0] MODE_RESET = 32'h0000_0001;
   localparam logic [31:0] THRESH_RESET = 32'h0000_0800;
-  localparam logic [31:0] RANK_RESET = 32'h0000_0007;
+  localparam logic [31:0] RANK_RESET = 32'(FRAMES / 2 - 1);
   localparam logic [31:0] SMOOTH_RESET = 32'h0000_0002;
 
   localparam logic [31:0] MODE_MASK = 32'h0000_0003;
