@@ -49,7 +49,7 @@ build/synth/timing.sha: flow/synth_timing.tcl flow/read_tech.tcl $(wildcard cons
 build/synth/timing.rpt: build/synth/timing.sha build/synth/bojnurd_ims.v
 	$(OPENROAD) -log build/synth/timing.log flow/synth_timing.tcl
 
-synth: build/synth/bojnurd_ims.v build/synth/cells_by_unit_64.rpt build/synth/timing.rpt
+synth: build/synth/bojnurd_ims.v build/synth/cells_by_unit_32.rpt build/synth/timing.rpt
 
 cell-counts: build/synth/cells_by_unit_64.rpt build/synth/cells_by_unit_32.rpt
 

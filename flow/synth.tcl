@@ -3,7 +3,7 @@
 yosys -import
 
 set top bojnurd_ims
-set frame_len [expr {[info exists ::env(FRAME_LEN)] ? $::env(FRAME_LEN) : 64}]
+set frame_len [expr {[info exists ::env(FRAME_LEN)] ? $::env(FRAME_LEN) : 32}]
 set hierarchical [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
 set out_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
 set tech_dir build/tech
