@@ -108,10 +108,10 @@ ignore writes. Writes to read-only registers are ignored.
 =======  ==========  ======  ==========  ========================================================
 offset   name        access  reset       fields
 =======  ==========  ======  ==========  ========================================================
-0x000    ID          RO      0x494D0040  31:16 0x494D, 7:0 ``FRAME_LEN``
+0x000    ID          RO      0x494D0020  31:16 0x494D, 7:0 ``FRAME_LEN`` (0x40 when built at 64)
 0x004    MODE        RW      0x00000001  1:0 mode: 0 no excision, 1 zero, 2 clip, 3 no excision
 0x008    THRESH      RW      0x00000800  15:0 threshold multiple T, U8.8 (default 8.0)
-0x00C    RANK        RW      F/2 - 1     4:0 k - 1 (k is limited to the frame count), reset 7 for N = 64
+0x00C    RANK        RW      F/2 - 1     4:0 k - 1 (k is limited to the frame count), reset 15 (7 when built at 64)
 0x010    SMOOTH      RW      0x00000002  2:0 smoothing shift a
 0x014    COMMIT      RW      0x00000000  write 1 to bit 0: send MODE to SMOOTH to the clk side. Reads 1 while a transfer is in flight
 0x018    IRQ_EN      RW      0x00000000  2:0 enables for the IRQ_STATUS bits

@@ -18,9 +18,9 @@ writes the test cases in ``tests/cases``.
 Parameters
 ----------
 
-``FRAME_LEN`` (N) is the frame length, 64 by default and legal at 32. Every
-figure below is given for N = 64, with the N = 32 value in parentheses where
-it differs.
+``FRAME_LEN`` (N) is the frame length, 32 by default and legal at 64. The
+figures below are given for N = 64, with the N = 32 value in parentheses where
+it differs. The measured figures are for N = 64 except where N = 32 is named.
 
 ======================  ==========  ==========
 quantity                N = 64      N = 32
@@ -205,7 +205,7 @@ The datapath runs on ``clk``. One chirp goes through these steps.
    128x64 register files, and emits each channel's frame f as soon as the
    channel's samples up to ``f*N/2 + N/2 - 1`` have arrived. Frames go out in
    the order (frame 0, channel 0 to 3), (frame 1, channel 0 to 3), and so on,
-   one sample per cycle and 64 samples back to back.
+   one sample per cycle and N samples back to back.
 2. The forward FFT is a single-path delay-feedback pipeline that runs every
    cycle and writes each frame's output into the spectrum buffer of the
    chirp's phase.
