@@ -266,7 +266,7 @@ shift mode both are 10 ns.
 ============  =======  ==============  ==========================================
 clock         period   uncertainty     registers
 ============  =======  ==============  ==========================================
-``clk``       941 ps   28 ps setup,    about 10,700, of which the inverse side,
+``clk``       941 ps   28 ps setup,    about 9,200, of which the inverse side,
                        8 ps hold       the floor lanes and the excision queue are
                                        behind clock gates
 ``hclk``      2.5 ns   28 ps setup,    about 460 (registers, transfer and
@@ -319,8 +319,8 @@ pair per channel holding both phases. The west macro of each pair is mirrored
 so that both pin edges face a 20 um channel between them, where the read
 capture flops and write buffers sit. The core width is the bank's width,
 8 x 16.72 + 4 x 20 = 213.8 um. The core height then comes from 56% starting
-utilization of the synthesized cells and macros, which gives 190.3 um, an
-aspect of 1.12. A 2:1 outline would leave only 42 um above the bank, too
+utilization of the synthesized cells and macros, which gives 184.4 um, an
+aspect of 1.16. A 2:1 outline would leave only 42 um above the bank, too
 little for the 42 um tall 256x32 and its halo (design review R10).
 
 Above the bank the data flow runs west to east. The framer with its two
@@ -344,15 +344,17 @@ carries the block's supply pins. Signals use M2 to M7, clocks M4 to M7.
 Size
 ----
 
-The plan estimated about 50,000 placed cells. The first synthesis of the full
-RTL at ``FRAME_LEN`` 64 gave about 79,000 cells (21,800 um2 with 12,350 um2 of
-macros), and placement about 93,000 with taps and repair buffers. The two FFTs
-take about 22,500 cells each against 11,000 planned, mostly in the twiddle
-multipliers and prefix adders that the 941 ps period needs. At ``FRAME_LEN``
-32 the FFTs shrink but the rank lanes double in depth, and the total moves by
-a few percent only (the counts are in runs/). The block is therefore built at
-``FRAME_LEN`` 64, the value nearest the planned size, and is about 1.8 times
-the planned cell count.
+The plan estimated about 50,000 placed cells. A flat synthesis of the full
+RTL gives 81,797 cells (21,786 um2 with 12,353 um2 of macros) at
+``FRAME_LEN`` 32 and 86,890 cells (22,488 um2) at 64. The two FFTs take about
+17,500 cells each at 32 and 22,500 at 64, against 11,000 planned, mostly in
+the twiddle multipliers and prefix adders that the 941 ps period needs. At 32
+the rank lanes hold twice the frames, and the floor estimator grows from about
+14,500 to 20,100 cells, which gives back about half of what the FFTs save.
+The block is therefore built at ``FRAME_LEN`` 32, the legal value nearest the
+planned size, and its netlist is about 1.6 times the planned cell count
+before placement adds taps and buffers. The run record *Frame length 32* has
+the counts by unit.
 
 Measured figures
 ----------------
