@@ -124,7 +124,7 @@ place_at $stage_0 $framer_x $framer_y MY
 place_at $stage_1 [expr {$framer_x + $stage_width + $framer_channel}] $framer_y R0
 
 # Delay lines of the two FFTs
-# The forward FFT's 32-deep line feeds its first stage, next to the framer.
+# The forward FFT's 32x46 holds its first stage's delay line, next to the framer.
 # The inverse FFT's feeds its last stage, and that stage and the
 # overlap-add sit between its pins and the east edge.
 set delay_fwd [find_macro {u_fft_fwd[./]u_delay[./]u_macro$}]
