@@ -269,7 +269,7 @@ clock         period   uncertainty     registers
 ``clk``       941 ps   28 ps setup,    about 9,200, of which the inverse side,
                        8 ps hold       the floor lanes and the excision queue are
                                        behind clock gates
-``hclk``      2.5 ns   28 ps setup,    about 460 (registers, transfer and
+``hclk``      2.5 ns   28 ps setup,    about 290 (registers, transfer and
                        8 ps hold       snapshot registers of the crossing)
 ============  =======  ==============  ==========================================
 
@@ -364,6 +364,9 @@ Every figure in this section comes from the reference model and is printed by
 complex rms in input LSB, so each of I and Q carries the level divided by
 sqrt(2). A rate is counted over 48 chirps of four channels after 32 warm-up
 chirps, which is 196,608 bins, so a rate near 0.6% is good to about 0.05%.
+The figures are for ``FRAME_LEN`` 64 unless a section says otherwise. The
+block is built at 32, and only the sections Round trip and Frame length 32
+give figures for it so far.
 
 Threshold
 ~~~~~~~~~

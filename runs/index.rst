@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with the 5% OCV
+derates and 28 ps of setup uncertainty, on ideal clocks with placement
+parasitics. Overflow is the global placer's count of overflowed routing tiles.
+DRC is blank until a layout is routed. Area is standard cells over macros.
+
+=================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
+run                commit     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow        DRC    area (um2)                record
+=================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
+synth-64           95ea2d9    synthesis       +21.6     0         n/a        n/a             n/a    10,135 / 12,353           frame-len-32
+synth-32           95ea2d9    synthesis       +8.8      0         n/a        n/a             n/a    9,433 / 12,353            frame-len-32
+first-placement    762a32f    placement       +17.7     0         +12.3      401 (0.31%)     n/a    11,533 / 12,353           first-placement
+ci-placement-64    69d0367    placement       +17.7     0         +12.3      401 (0.31%)     n/a    11,533 / 12,353           placement-32
+ci-placement-32    ec0f8ee    placement       +27.5     0         +12.4      328 (0.26%)     n/a    10,666 / 12,353           placement-32
+=================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
+
+Synthesis timing has no wires (``flow/synth_timing.tcl``). The two
+``ci-placement`` rows are ``bash .ci/run`` on a fresh clone with an empty build
+folder. The synthesized area of the ``synth`` rows is Yosys's cell area less
+the macros.
