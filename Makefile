@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench test signoff FORCE
+.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench four-state test signoff FORCE
 
 export TMPDIR ?= /tmp
 THREADS ?= 4
@@ -92,6 +92,9 @@ cases:
 
 bench:
 	signoff run $(TOML) --only lock,design,bench --out build/signoff_bench
+
+four-state:
+	bash scripts/four_state.sh
 
 test:
 	bash scripts/run_checks.sh

@@ -24,6 +24,7 @@ step() {
 
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
+step four_state bash scripts/four_state.sh
 
 # The functional checks and the flow run side by side, on 4 and 10 threads.
 signoff run signoff/bojnurd_ims.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci \
