@@ -191,8 +191,9 @@ Mitigation Techniques for onboard GNSS Receivers", section II.3.4 "FDIS
 Threshold Determination". A bin is falsely excised with probability
 ``Pfa = exp(-T * E[floor] / mu)``, and the loss on clean data is
 ``-10 log10(1 - Pfa)`` dB. The k-th smallest of F exponential values has the
-mean ``mu * sum(1/(F - i), i = 0..k-1)``, which is 0.663 mu for k = 8 and
-F = 16. The default T of 8.0 then gives a design Pfa of 0.5%. The reference
+mean ``mu * sum(1/(F - i), i = 0..k-1)``, which is 0.678 mu for k = 16 and
+F = 32 (0.663 mu for k = 8 and F = 16 at ``FRAME_LEN`` 64). The default T of
+8.0 then gives a design Pfa of 0.44% (0.50% at 64). The reference
 model measures the real rate, which includes the floor's own spread and the
 window's correlation between frames (see Measured figures).
 
@@ -359,107 +360,151 @@ the counts by unit.
 Measured figures
 ----------------
 
-Every figure in this section comes from the reference model and is printed by
-``python3 model/figures.py`` (about 30 s, fixed seeds). Noise levels are
-complex rms in input LSB, so each of I and Q carries the level divided by
-sqrt(2). A rate is counted over 48 chirps of four channels after 32 warm-up
-chirps, which is 196,608 bins, so a rate near 0.6% is good to about 0.05%.
-The figures are for ``FRAME_LEN`` 64 unless a section says otherwise. The
-block is built at 32, and only the sections Round trip and Frame length 32
-give figures for it so far.
+Every figure in this section comes from the reference model with fixed
+seeds. The built configuration is ``FRAME_LEN`` 32 with the reset settings
+(F = 32, RANK 15 so k = 16, THRESH 0x0800 so T = 8.0, SMOOTH 2), and its
+figures are printed by ``python3 model/figures.py --frame-len 32``, which is
+also the default (about 20 s). Figures marked 64 are printed by
+``python3 model/figures.py --frame-len 64`` with k = 8 and are kept for
+comparison (the round trip prints both lengths either way). Noise levels are complex rms in input LSB, so each of I and Q
+carries the level divided by sqrt(2). A rate is counted over 48 chirps of
+four channels after 32 warm-up chirps, which is 196,608 bins, so a rate near
+0.5% is good to about 0.05%.
+
+=========================================  ==================  ==================
+figure, default settings                   ``FRAME_LEN`` 32    ``FRAME_LEN`` 64
+=========================================  ==================  ==================
+design false-excision rate                 0.44%               0.50%
+measured false-excision rate, 256 LSB      0.54%               0.66%
+loss on clean data at that rate            0.02 dB             0.03 dB
+lowest supported noise level               9 LSB (-71 dB)      5 LSB (-76 dB)
+round-trip error, noise of 16 LSB          1.91 LSB rms        2.60 LSB rms
+round-trip SNR, tone at -1 dBFS            83.9 dB             81.2 dB
+=========================================  ==================  ==================
 
 Threshold
 ~~~~~~~~~
 
-The order statistics give ``E[R] = 0.663 mu`` for k = 8 and F = 16, and the
-design rate ``exp(-8 * 0.663)`` is 0.50%. That formula treats the floor as
-its mean. With exponential bins simulated directly, the rate is 1.36% when the
-floor is the rank of the same chirp and 0.57% when it is smoothed with a = 2,
-because the smoothing removes most of the rank's spread. The model measures
-0.66% at the default settings, which adds the window's correlation between
-overlapping frames and the integer arithmetic. The loss on clean data at that
-rate is 0.03 dB. The first chirp after ``rst_n`` takes the rank unsmoothed and
-excises 1.38% at 256 LSB and 1.83% at 16 LSB.
+The order statistics give ``E[R] = 0.678 mu`` for k = 16 and F = 32, and the
+design rate ``exp(-8 * 0.678)`` is 0.44%. That formula treats the floor as
+its mean. Exponential bins simulated directly show the floor's own spread,
+and the model adds the window's correlation between overlapping frames and
+the integer arithmetic. The first chirp after ``rst_n`` takes the rank
+unsmoothed.
 
-The table gives the false-excision rate on clean noise in MODE 1, with the
-design rate from the formula above.
+=================================================  ===========  ===========
+rate at the default settings                       32 (k = 16)  64 (k = 8)
+=================================================  ===========  ===========
+design, ``exp(-T * E[R] / mu)``                    0.44%        0.50%
+exponential bins, floor is the rank of the chirp   0.81%        1.36%
+exponential bins, floor smoothed with a = 2        0.48%        0.57%
+model, steady state, 256 LSB                       0.54%        0.66%
+model, first chirp after ``rst_n``, 16 LSB         0.96%        1.83%
+model, first chirp after ``rst_n``, 256 LSB        0.82%        1.38%
+=================================================  ===========  ===========
 
-===============  ===========  ===========  ===========  ============  ============
-noise (LSB rms)  k=8 a=2 T=8  k=8 a=0 T=8  k=8 a=4 T=8  k=4 a=2 T=16  k=12 a=2 T=4
-===============  ===========  ===========  ===========  ============  ============
-design           0.50%        0.50%        0.50%        1.18%         0.56%
-2                6.39%        6.39%        6.39%        6.39%         6.31%
-4                12.46%       28.89%       5.27%        42.15%        0.17%
-8                0.58%        0.90%        0.63%        1.11%         0.97%
-16               0.61%        1.89%        0.54%        1.79%         0.63%
-64               0.66%        1.40%        0.60%        1.67%         0.62%
-256              0.66%        1.41%        0.59%        1.66%         0.63%
-===============  ===========  ===========  ===========  ============  ============
+The rank over 32 frames spreads less than the rank over 16, so every rate at
+32 lies closer to the design value. RANK must still be set for half the
+frames. With RANK 7, the reset value at 64, the block takes the 8th of 32
+powers and excises 10.75% of clean noise of 64 LSB rms (design 10.43%).
 
-Without smoothing (a = 0) the rate is about three times the design value from
-16 LSB up, so the smoothing is needed to reach the design rate.
+The table gives the false-excision rate at 32 on clean noise in MODE 1, with
+the design rate from the formula above. The last two columns take a quarter
+and three quarters of the frames, with T moved to match.
+
+===============  ============  ============  ============  ============  ============
+noise (LSB rms)  k=16 a=2 T=8  k=16 a=0 T=8  k=16 a=4 T=8  k=8 a=2 T=16  k=24 a=2 T=4
+===============  ============  ============  ============  ============  ============
+design           0.44%         0.44%         0.44%         1.09%         0.47%
+2                24.81%        24.85%        24.89%        24.89%        4.84%
+4                0.04%         1.84%         0.04%         31.82%        0.86%
+8                0.82%         1.54%         0.84%         0.82%         0.41%
+16               0.54%         1.02%         0.53%         1.23%         0.53%
+64               0.54%         0.84%         0.52%         1.29%         0.52%
+256              0.54%         0.85%         0.51%         1.30%         0.53%
+===============  ============  ============  ============  ============  ============
+
+Without smoothing (a = 0) the rate is about twice the design value from
+16 LSB up (three times at 64), so the smoothing is needed to reach it.
 
 Lowest noise level
 ~~~~~~~~~~~~~~~~~~
 
-With the default settings the floor holds the false-excision rate down to an
-input noise of 5 LSB rms (3.5 LSB in each of I and Q, or -76 dB against a
-full-scale tone). Here "holds" means at most 1.5 times the rate at 256 LSB.
-Below that level the stored noise power is under one LSB^2, most ranks are 0
-or 1, and the quantized powers above them are excised. At 2 LSB every floor
-is 0 and every nonzero bin is excised.
+The floor holds the false-excision rate at the default settings from an
+input noise of 9 LSB rms up (6.4 LSB in each of I and Q, or -71 dB against a
+full-scale tone). Here "holds" means at most 1.5 times the rate at 256 LSB,
+and the same rule gives 5 LSB (-76 dB) at 64. Between 3.5 and 8 LSB the rate
+stays at or below 0.83% but crosses 1.5 times at 6 and 8 LSB. The stored
+noise power there is only a few LSB^2 and comes in integer steps, so the rate
+moves with the level. Below 3.5 LSB most ranks are 0 or 1 and the quantized
+powers above them are excised.
 
-===============  ======  =====
-noise (LSB rms)  rate    holds
-===============  ======  =====
-4                12.46%  no
-4.5              2.30%   no
-5                0.42%   yes
-5.5              0.17%   yes
-6                0.12%   yes
-7                0.29%   yes
-8                0.58%   yes
-10               0.79%   yes
-12               0.83%   yes
-16               0.61%   yes
-256              0.66%   yes
-===============  ======  =====
+===============  ======  ==================  =====
+noise (LSB rms)  rate    rate / rate at 256  holds
+===============  ======  ==================  =====
+2.5              28.39%  53.06               no
+3                2.29%   4.27                no
+3.5              0.06%   0.12                yes
+4                0.04%   0.08                yes
+4.5              0.11%   0.20                yes
+5                0.27%   0.50                yes
+5.5              0.58%   1.09                yes
+6                0.83%   1.55                no
+7                0.72%   1.35                yes
+8                0.82%   1.54                no
+9                0.62%   1.16                yes
+10               0.46%   0.86                yes
+12               0.50%   0.94                yes
+16               0.54%   1.02                yes
+256              0.54%   1.00                yes
+===============  ======  ==================  =====
 
 Floor fraction bits
 ~~~~~~~~~~~~~~~~~~~
 
 The table compares the specified U24.8 floor with a rounded update against
 an integer floor updated by ``floor += (R - floor) >>> a`` (truncating), both
-with k = 8 and T = 8.0. The ratio is the mean floor over the mean rank.
+at 32 with k = 16 and T = 8.0. The ratio is the mean floor over the mean
+rank.
 
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
 noise (LSB rms)  U24.8 a=2  floor/R  integer a=2  floor/R  U24.8 a=4  floor/R  integer a=4  floor/R
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
-2                6.39%      (R = 0)  6.39%        (R = 0)  6.39%      (R = 0)  6.39%        (R = 0)
-4                12.46%     1.01     42.73%       0.00     5.27%      1.01     42.73%       0.00
-8                0.58%      1.00     18.63%       0.68     0.63%      1.00     19.02%       0.68
-16               0.61%      1.00     7.26%        0.53     0.54%      1.00     18.59%       0.35
-64               0.66%      1.00     0.76%        0.97     0.60%      1.00     1.11%        0.88
-256              0.66%      1.00     0.67%        1.00     0.59%      1.00     0.62%        0.99
+2                24.81%     1.64     24.89%       0.00     24.89%     2.60     24.89%       0.00
+4                0.04%      1.00     55.86%       0.15     0.04%      0.99     55.86%       0.15
+8                0.82%      1.00     7.94%        0.51     0.84%      1.00     8.09%        0.50
+16               0.54%      1.00     1.75%        0.79     0.53%      1.00     4.75%        0.57
+64               0.54%      1.00     0.57%        0.99     0.52%      1.00     0.70%        0.94
+256              0.54%      1.00     0.54%        1.00     0.51%      1.00     0.52%        1.00
 ===============  =========  =======  ===========  =======  =========  =======  ===========  =======
 
-The integer floor settles at 35% to 68% of the rank between 8 and 16 LSB and
-then excises 7% to 19% of clean bins. It reaches the design rate only from
-about 64 LSB up. The U24.8 floor follows the rank from 4 LSB up, so with
-a = 2 the fraction bits extend the usable input range from 64 LSB down to
-5 LSB, by about 22 dB.
+The integer floor settles at 50% to 79% of the rank between 8 and 16 LSB and
+then excises 1.8% to 8% of clean bins. It comes near the design rate only
+from about 64 LSB up. The U24.8 floor follows the rank from 4 LSB up, so with
+a = 2 the fraction bits extend the usable input range from about 64 LSB down
+to 9 LSB, by about 17 dB. At 64 the store shift is one bit larger and the
+stored noise power half as large, and the integer floor settles at 35% to
+68% of the rank and excises 7% to 19% between 8 and 16 LSB.
 
 Round trip
 ~~~~~~~~~~
 
 In MODE 0 the output differs from the input only by quantization. The error
 is measured over samples 0 to 511 - N/2 as complex rms. It does not depend on
-the input level, so it costs 0.11 dB of SNR on noise of 16 LSB rms and less
-than 0.01 dB from 64 LSB up.
+the input level, so at 32 it costs 0.06 dB of SNR on noise of 16 LSB rms and
+less than 0.01 dB from 64 LSB up. The command for 32 prints both lengths with
+the same inputs.
 
 ==  ==============  ===============  ===========
 N   input           error (LSB rms)  loss or SNR
 ==  ==============  ===============  ===========
+32  noise 2 LSB     1.78             2.54 dB
+32  noise 4 LSB     1.89             0.88 dB
+32  noise 16 LSB    1.91             0.06 dB
+32  noise 64 LSB    1.92             0.004 dB
+32  noise 4096 LSB  1.93             0.000 dB
+32  tone -1 dBFS    1.87             SNR 83.9 dB
+32  tone -20 dBFS   2.00             SNR 64.3 dB
 64  noise 2 LSB     2.03             3.07 dB
 64  noise 4 LSB     2.51             1.45 dB
 64  noise 16 LSB    2.60             0.11 dB
@@ -467,9 +512,6 @@ N   input           error (LSB rms)  loss or SNR
 64  noise 4096 LSB  2.57             0.000 dB
 64  tone -1 dBFS    2.55             SNR 81.2 dB
 64  tone -20 dBFS   1.97             SNR 64.4 dB
-32  noise 16 LSB    1.92             0.06 dB
-32  noise 4096 LSB  1.93             0.000 dB
-32  tone -1 dBFS    1.96             SNR 83.5 dB
 ==  ==============  ===============  ===========
 
 Chirp start
@@ -478,41 +520,43 @@ Chirp start
 Frame 0 is zero in its first half, so its windowed samples start with a step
 at full weight. A steady tone leaks from that step into every bin of frame 0,
 far above floors that are set by the other frames. The table uses a tone at
-bin 12.8 in 16 LSB rms noise with the default settings. The second column is
-the share of frame 0's bins that would meet the excision condition. Because
-frame 0 passes unchanged, the last column, the energy by which excision
-changes samples 0 to 31 relative to the tone's energy there, stays small.
-Before that rule was added the change was -13.5 dB from -40 dBFS up, and most
-of the excised bins of the ``clean`` case were in frame 0.
+0.2 cycles per sample (bin 6.4 at 32) in 16 LSB rms noise with the default
+settings. The second column is the share of frame 0's bins that would meet
+the excision condition. Because frame 0 passes unchanged, the energy by which
+excision changes samples 0 to 15, relative to the tone's energy there, stays
+small. The last column gives that change with frame 0 excised like the other
+frames. It is about -16 dB from -40 dBFS up (-13.5 dB at 64).
 
-===========  ======================  =======================  =========================
-tone (dBFS)  frame 0 over threshold  frames 1 to F-1 excised  change of samples 0 to 31
-===========  ======================  =======================  =========================
--60          1.95%                   0.53%                    -25.3 dB
--50          15.04%                  0.41%                    -34.8 dB
--40          67.82%                  0.29%                    -47.4 dB
--30          95.31%                  0.28%                    -58.4 dB
--20          95.31%                  0.22%                    -69.5 dB
-===========  ======================  =======================  =========================
+===========  ======================  =======================  =========================  =====================
+tone (dBFS)  frame 0 over threshold  frames 1 to F-1 excised  change of samples 0 to 15  same, frame 0 excised
+===========  ======================  =======================  =========================  =====================
+-60          0.10%                   0.39%                    -25.0 dB                   -24.3 dB
+-50          16.11%                  0.28%                    -39.7 dB                   -17.5 dB
+-40          83.30%                  0.24%                    -48.9 dB                   -16.0 dB
+-30          87.50%                  0.25%                    -61.6 dB                   -16.1 dB
+-20          87.50%                  0.17%                    -70.6 dB                   -16.1 dB
+===========  ======================  =======================  =========================  =====================
 
 The price is that interference in the chirp's first N/2 samples is removed
 only through frame 1.
 
-Frame length 32
-~~~~~~~~~~~~~~~
-
-With N = 32 a chirp has 32 frames, so the RANK reset value is 15 (k = 16, half
-the frames). At 64 LSB rms with a = 2 and T = 8.0 that gives 0.54% (design
-0.44%). RANK = 7 would pick a quarter of the frames and give 10.8% (design
-10.4%).
-
 Clipped square wave
 ~~~~~~~~~~~~~~~~~~~
 
-The clipped full-scale quadrature square wave at bin 5 gives 41,688 in the
-real part of bin 5 after the store shift (1.27 times full scale). The store
-saturates it to 32,767, where a wrap would give -23,848. Through the round
-trip the output error per component is 6,148 LSB rms (8,919 at most) with
-saturation and 45,168 LSB rms (65,535 at most) with a wrap. The floors of the
-square wave's bins are above 2^23, so none of them is excised, in MODE 1
-and MODE 2 alike. The ``square`` test case checks this bit for bit.
+The clipped full-scale quadrature square wave at bin 5 of 32 gives 41,586 in
+the real part of bin 5 after the store shift, which is 1.27 times full scale
+(41,688 at 64). The store saturates it to 32,767, where a wrap would give
+-23,950. The table gives the output error per component through the round
+trip.
+
+==========  =====================  ===============
+store       error (LSB rms)        largest error
+==========  =====================  ===============
+saturate    6,161                  8,820
+wrap        45,777                 65,535
+==========  =====================  ===============
+
+None of the square wave's bins is excised, in MODE 1 and MODE 2 alike. Only
+frame 0 has bins over the threshold, and frame 0 passes unchanged. Of the 24
+positions that carry power, 11 have a floor of 2^23 or more. The ``square``
+test case, which runs at 32, checks this bit for bit.

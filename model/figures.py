@@ -1,5 +1,7 @@
 """Figures of the specification's Measured figures section, from the reference model."""
 
+import argparse
+import functools
 import math
 
 import numpy as np
@@ -7,15 +9,14 @@ import numpy as np
 import ims_model as model
 import signals
 
-LENGTH = 64
-FRAMES = model.SAMPLES // (LENGTH // 2)
 BINS_PER_CHIRP = model.CHANNELS * 2 * model.SAMPLES
 WARMUP = 32
 MEASURED = 48
 
-SETTINGS = [(8, 2, 8.0), (8, 0, 8.0), (8, 4, 8.0), (4, 2, 16.0), (12, 2, 4.0)]
+THRESH = 8.0
+SMOOTH = 2
 LEVELS = [2, 4, 8, 16, 64, 256]
-FINE_LEVELS = [4, 4.5, 5, 5.5, 6, 7, 8, 10, 12, 16, 256]
+FINE_LEVELS = [2.5, 3, 3.5, 4, 4.5, 5, 5.5, 6, 7, 8, 9, 10, 12, 16, 256]
 
 
 def table(header, rows):
@@ -33,15 +34,30 @@ def percent(value):
     return f"{100 * value:.2f}%"
 
 
-def mean_rank_fraction(k, frames=FRAMES):
+def frame_count(length):
+    return model.SAMPLES // (length // 2)
+
+
+def default_rank(length):
+    return frame_count(length) // 2
+
+
+def settings(length):
+    """The defaults, then other smoothing, then a lower and a higher rank with T moved to match."""
+    half = default_rank(length)
+    return [(half, SMOOTH, THRESH), (half, 0, THRESH), (half, 4, THRESH),
+            (half // 2, SMOOTH, 2 * THRESH), (3 * half // 2, SMOOTH, THRESH / 2)]
+
+
+def mean_rank_fraction(k, frames):
     return sum(1.0 / (frames - i) for i in range(k))
 
 
-def design_rate(k, thresh, frames=FRAMES):
+def design_rate(k, thresh, frames):
     return math.exp(-thresh * mean_rank_fraction(k, frames))
 
 
-def stored_spectra(rng, level, length=LENGTH):
+def stored_spectra(rng, level, length):
     x = signals.quantize(signals.to_pairs(signals.noise(rng, level)))
     return model.spectrum(np.moveaxis(x, 1, 0), length)
 
@@ -65,7 +81,8 @@ def excised_in_chirp(spectra, floor, init, k, smooth, thresh, integer_floor):
     return floor, int(mask.sum()), rank_value << 8
 
 
-def false_excision(level, k, smooth, thresh, integer_floor=False, seed=11, length=LENGTH):
+@functools.lru_cache(maxsize=None)
+def false_excision(length, level, k, smooth, thresh, integer_floor=False, seed=11):
     """Rate over MEASURED chirps after WARMUP, and the mean floor over the mean rank."""
     rng = np.random.default_rng(seed)
     floor = np.zeros((model.CHANNELS, length), dtype=np.int64)
@@ -83,83 +100,87 @@ def false_excision(level, k, smooth, thresh, integer_floor=False, seed=11, lengt
     return excised / (MEASURED * BINS_PER_CHIRP), ratio
 
 
-def first_chirp_rate(level, k, thresh, chirps=40, seed=12):
+def first_chirp_rate(length, level, chirps=40, seed=12):
     rng = np.random.default_rng(seed)
     excised = 0
     for _ in range(chirps):
-        floor = np.zeros((model.CHANNELS, LENGTH), dtype=np.int64)
-        excised += excised_in_chirp(stored_spectra(rng, level), floor, True, k, 0, thresh, False)[1]
+        floor = np.zeros((model.CHANNELS, length), dtype=np.int64)
+        spectra = stored_spectra(rng, level, length)
+        excised += excised_in_chirp(spectra, floor, True, default_rank(length), 0, THRESH, False)[1]
     return excised / (chirps * BINS_PER_CHIRP)
 
 
-def check_suppressor_count():
-    """The shortcut above must count exactly what Suppressor.chirp reports."""
+def check_suppressor_count(length):
+    """The shortcut above must count exactly what Suppressor.chirp reports at its reset settings."""
     rng = np.random.default_rng(5)
-    block = model.Suppressor(LENGTH)
-    floor = np.zeros((model.CHANNELS, LENGTH), dtype=np.int64)
+    block = model.Suppressor(length)
+    floor = np.zeros((model.CHANNELS, length), dtype=np.int64)
     for chirp in range(3):
         x = signals.quantize(signals.to_pairs(signals.noise(rng, 16)))
         expected = block.chirp(signals.chirp_words(x))[1]
-        spectra = model.spectrum(np.moveaxis(x, 1, 0), LENGTH)
-        floor, count, _ = excised_in_chirp(spectra, floor, chirp == 0, 8, 2, 8.0, False)
+        spectra = model.spectrum(np.moveaxis(x, 1, 0), length)
+        floor, count, _ = excised_in_chirp(spectra, floor, chirp == 0, default_rank(length), SMOOTH, THRESH, False)
         if count != expected:
             raise SystemExit(f"excision count {count} differs from the model's {expected}")
 
 
 # threshold derivation
 
-def threshold_check(samples=20000, chirps=40, seed=21):
+def threshold_check(length, samples=20000, chirps=40, seed=21):
     rng = np.random.default_rng(seed)
-    k, thresh = 8, 8.0
-    draws = rng.exponential(1.0, (samples, FRAMES))
+    frames = frame_count(length)
+    k = default_rank(length)
+    draws = rng.exponential(1.0, (samples, frames))
     rank_value = np.sort(draws, axis=1)[:, k - 1]
-    independent = np.mean(draws > thresh * rank_value[:, None])
+    independent = np.mean(draws > THRESH * rank_value[:, None])
 
     smoothed = []
     floor = None
     for chirp in range(chirps):
-        draws = rng.exponential(1.0, (samples, FRAMES))
+        draws = rng.exponential(1.0, (samples, frames))
         rank_value = np.sort(draws, axis=1)[:, k - 1]
-        floor = rank_value if floor is None else floor + (rank_value - floor) / 4
+        floor = rank_value if floor is None else floor + (rank_value - floor) / 2 ** SMOOTH
         if chirp >= 10:
-            smoothed.append(np.mean(draws > thresh * floor[:, None]))
+            smoothed.append(np.mean(draws > THRESH * floor[:, None]))
 
-    print("Threshold derivation (k = 8, F = 16, T = 8.0)")
+    print(f"Threshold derivation (k = {k}, F = {frames}, T = {THRESH:g})")
     print()
     table(["quantity", "value"], [
-        ["E[R]/mu, order statistics", f"{mean_rank_fraction(k):.4f}"],
+        ["E[R]/mu, order statistics", f"{mean_rank_fraction(k, frames):.4f}"],
         ["E[R]/mu, simulated exponential bins", f"{np.mean(rank_value):.4f}"],
-        ["design rate exp(-T E[R]/mu)", percent(design_rate(k, thresh))],
+        ["design rate exp(-T E[R]/mu)", percent(design_rate(k, THRESH, frames))],
         ["exponential bins, floor = R of the same chirp (a = 0)", percent(independent)],
-        ["exponential bins, floor smoothed with a = 2", percent(np.mean(smoothed))],
+        [f"exponential bins, floor smoothed with a = {SMOOTH}", percent(np.mean(smoothed))],
     ])
 
 
 # false excision
 
-def rate_tables():
+def rate_tables(length):
+    frames = frame_count(length)
     print("False excision on clean noise, MODE 1 (rate, steady state)")
     print()
-    header = ["noise (LSB rms)"] + [f"k={k} a={a} T={t:g}" for k, a, t in SETTINGS]
-    rows = [["design"] + [percent(design_rate(k, t)) for k, a, t in SETTINGS]]
+    header = ["noise (LSB rms)"] + [f"k={k} a={a} T={t:g}" for k, a, t in settings(length)]
+    rows = [["design"] + [percent(design_rate(k, t, frames)) for k, a, t in settings(length)]]
     for level in LEVELS:
-        rows.append([level] + [percent(false_excision(level, k, a, t)[0]) for k, a, t in SETTINGS])
+        rows.append([level] + [percent(false_excision(length, level, k, a, t)[0]) for k, a, t in settings(length)])
     table(header, rows)
 
-    print("First chirp after reset (floor = rank, k = 8, T = 8.0)")
+    print(f"First chirp after reset (floor = rank, k = {default_rank(length)}, T = {THRESH:g})")
     print()
-    table(["noise (LSB rms)", "rate"], [[level, percent(first_chirp_rate(level, 8, 8.0))] for level in (16, 256)])
+    table(["noise (LSB rms)", "rate"], [[level, percent(first_chirp_rate(length, level))] for level in (16, 256)])
 
 
-def floor_comparison():
-    print("U24.8 rounded floor against an integer floor with truncation (k = 8, T = 8.0)")
+def floor_comparison(length):
+    k = default_rank(length)
+    print(f"U24.8 rounded floor against an integer floor with truncation (k = {k}, T = {THRESH:g})")
     print()
     rows = []
     for level in LEVELS:
         row = [level]
         for smooth in (2, 4):
-            fraction_rate, fraction_ratio = false_excision(level, 8, smooth, 8.0)
-            integer_rate, integer_ratio = false_excision(level, 8, smooth, 8.0, integer_floor=True)
+            fraction_rate, fraction_ratio = false_excision(length, level, k, smooth, THRESH)
+            integer_rate, integer_ratio = false_excision(length, level, k, smooth, THRESH, integer_floor=True)
             row += [percent(fraction_rate), fraction_ratio, percent(integer_rate), integer_ratio]
         rows.append(row)
     table(["noise (LSB rms)",
@@ -167,93 +188,111 @@ def floor_comparison():
            "U24.8 a=4", "floor/R", "integer a=4", "floor/R"], rows)
 
 
-def short_frames():
-    print("FRAME_LEN 32 (F = 32), clean noise of 64 LSB rms, a = 2, T = 8.0")
+def rank_choice(length):
+    frames = frame_count(length)
+    print(f"RANK reset values of both lengths at F = {frames}, clean noise of 64 LSB rms, "
+          f"a = {SMOOTH}, T = {THRESH:g}")
     print()
     rows = []
-    for k in (8, 16):
-        rate = false_excision(64, k, 2, 8.0, length=32)[0]
-        rows.append([k - 1, k, percent(design_rate(k, 8.0, 32)), percent(rate)])
+    for rank in (7, 15):
+        k = min(rank + 1, frames)
+        rows.append([rank, k, percent(design_rate(k, THRESH, frames)),
+                     percent(false_excision(length, 64, k, SMOOTH, THRESH)[0])])
     table(["RANK", "k", "design", "measured"], rows)
 
 
-def lowest_level():
-    reference = false_excision(256, 8, 2, 8.0)[0]
+def lowest_level(length):
+    k = default_rank(length)
+    reference = false_excision(length, 256, k, SMOOTH, THRESH)[0]
     rows = []
     lowest = None
     for level in sorted(FINE_LEVELS, reverse=True):
-        rate = false_excision(level, 8, 2, 8.0)[0]
+        rate = false_excision(length, level, k, SMOOTH, THRESH)[0]
         holds = rate <= 1.5 * reference
-        if holds and len(rows) == sum(row[2] == "yes" for row in rows):
+        if holds and len(rows) == sum(row[3] == "yes" for row in rows):
             lowest = level
-        rows.append([level, percent(rate), "yes" if holds else "no"])
-    print("Lowest noise level (k = 8, a = 2, T = 8.0), holding within 1.5 times the 256 LSB rate")
+        rows.append([level, percent(rate), f"{rate / reference:.2f}", "yes" if holds else "no"])
+    print(f"Lowest noise level (k = {k}, a = {SMOOTH}, T = {THRESH:g}), "
+          f"holding within 1.5 times the 256 LSB rate")
     print()
-    table(["noise (LSB rms)", "rate", "holds"], rows[::-1])
-    print(f"lowest level that holds: {lowest} LSB rms")
+    table(["noise (LSB rms)", "rate", "rate / rate at 256", "holds"], rows[::-1])
+    print(f"lowest level that holds: {lowest} LSB rms, {20 * math.log10(lowest / 32767):.1f} dB "
+          f"against a full-scale tone")
     print()
 
 
-def chirp_start():
+def chirp_start(length):
+    """A steady tone at 0.2 cycles per sample, with and without the rule that frame 0 is never excised."""
+    hop = length // 2
+    frames = frame_count(length)
     rows = []
-    hop = LENGTH // 2
     for amplitude_db in (-60, -50, -40, -30, -20):
         rng = np.random.default_rng(51)
-        block = model.Suppressor(LENGTH)
-        plain = model.Suppressor(LENGTH)
-        plain.commit(0, 0x0800, 7, 2)
+        block = model.Suppressor(length)
+        plain = model.Suppressor(length)
+        plain.commit(0, 0x0800, default_rank(length) - 1, SMOOTH)
         amplitude = 32767 * 10 ** (amplitude_db / 20)
-        first, rest, change = 0, 0, 0.0
+        first, rest, change, change_without_rule = 0, 0, 0.0, 0.0
         for chirp in range(WARMUP + 8):
-            x = signals.noise(rng, 16) + signals.tone(12.8 / LENGTH, amplitude, rng)
+            x = signals.noise(rng, 16) + signals.tone(0.2, amplitude, rng)
             words = signals.chirp_words(signals.quantize(signals.to_pairs(x)))
             out = model.unpack_words(block.chirp(words)[0]).reshape(model.CHANNELS, model.SAMPLES, 2)
             reference = model.unpack_words(plain.chirp(words)[0]).reshape(model.CHANNELS, model.SAMPLES, 2)
             if chirp < WARMUP:
                 continue
+
             spectra = model.spectrum(model.unpack_words(words).reshape(model.SAMPLES, model.CHANNELS, 2)
-                                     .swapaxes(0, 1), LENGTH)
-            mask = model.excise(spectra, model.power(spectra), block.floors[:, None, :], 1, 0x0800)[1]
+                                     .swapaxes(0, 1), length)
+            kept, mask = model.excise(spectra, model.power(spectra), block.floors[:, None, :], 1, 0x0800)
             first += mask[:, 0].sum()
             rest += mask[:, 1:].sum()
             change += np.sum((out[:, :hop] - reference[:, :hop]).astype(float) ** 2)
-        bins = 8 * model.CHANNELS * LENGTH
+
+            # frame 0 excised like the others
+            for channel in range(model.CHANNELS):
+                unruled = model.overlap_add(model.fft_inverse(kept[channel]))
+                change_without_rule += np.sum((unruled[:hop] - reference[channel, :hop]).astype(float) ** 2)
+
+        bins = 8 * model.CHANNELS * length
         tone_energy = 8 * model.CHANNELS * hop * amplitude ** 2
-        rows.append([amplitude_db, percent(first / bins), percent(rest / (bins * (FRAMES - 1))),
-                     f"{10 * math.log10(change / tone_energy):.1f} dB"])
-    print("Chirp start: a tone at bin 12.8 in 16 LSB rms noise, default settings")
+        rows.append([amplitude_db, percent(first / bins), percent(rest / (bins * (frames - 1))),
+                     f"{10 * math.log10(change / tone_energy):.1f} dB",
+                     f"{10 * math.log10(change_without_rule / tone_energy):.1f} dB"])
+    print(f"Chirp start: a tone at bin {0.2 * length:g} in 16 LSB rms noise, default settings")
     print()
-    table(["tone (dBFS)", "frame 0 over threshold", "frames 1 to F-1 excised", "change of samples 0 to 31"], rows)
+    table(["tone (dBFS)", "frame 0 over threshold", "frames 1 to F-1 excised",
+           f"change of samples 0 to {hop - 1}", "same, frame 0 excised"], rows)
 
 
 # round trip
 
-def round_trip_error(x, length=LENGTH):
+def round_trip_error(x, length):
     out = model.overlap_add(model.fft_inverse(model.spectrum(x, length)))
     body = model.SAMPLES - length // 2
     error = (out[:body] - x[:body]).astype(float)
     return math.sqrt(np.mean(np.sum(error ** 2, axis=-1)))
 
 
-def quantization():
-    rng = np.random.default_rng(31)
+def quantization(length):
+    other = 64 if length == 32 else 32
     rows = []
-    for length in (64, 32):
+    for frame_length in (length, other):
+        rng = np.random.default_rng(31)
         for level in (2, 4, 16, 64, 256, 4096):
             errors = []
             for _ in range(16):
                 x = signals.quantize(signals.to_pairs(signals.noise(rng, level, channels=1)))[:, 0]
-                errors.append(round_trip_error(x, length) ** 2)
+                errors.append(round_trip_error(x, frame_length) ** 2)
             error = math.sqrt(np.mean(errors))
             loss = 10 * math.log10(1 + error ** 2 / level ** 2)
-            rows.append([length, f"noise {level} LSB", f"{error:.2f}", f"{loss:.3f} dB"])
+            rows.append([frame_length, f"noise {level} LSB", f"{error:.2f}", f"{loss:.3f} dB"])
         for amplitude_db in (-1, -20):
             amplitude = 32767 * 10 ** (amplitude_db / 20)
             tone = signals.tone(3.3 / 64, amplitude, rng, channels=1)
             x = signals.quantize(signals.to_pairs(tone))[:, 0]
-            error = round_trip_error(x, length)
+            error = round_trip_error(x, frame_length)
             snr = 10 * math.log10(amplitude ** 2 / error ** 2)
-            rows.append([length, f"tone {amplitude_db} dBFS", f"{error:.2f}", f"SNR {snr:.1f} dB"])
+            rows.append([frame_length, f"tone {amplitude_db} dBFS", f"{error:.2f}", f"SNR {snr:.1f} dB"])
     print("Round trip without excision (MODE 0), complex error over samples 0 to 511 - N/2")
     print()
     table(["N", "input", "error (LSB rms)", "loss or SNR"], rows)
@@ -261,29 +300,29 @@ def quantization():
 
 # clipped square wave
 
-def square_wave():
-    x = signals.square_wave(5, LENGTH)
-    spectrum = model.fft_forward(model.window(model.frames(x, LENGTH)))
-    position = list(model.bit_reversed_order(LENGTH)).index(5)
-    shift = model.log2_length(LENGTH) - 1
+def square_wave(length):
+    x = signals.square_wave(5, length)
+    spectrum = model.fft_forward(model.window(model.frames(x, length)))
+    position = list(model.bit_reversed_order(length)).index(5)
+    shift = model.log2_length(length) - 1
     narrowed = (spectrum + (1 << (shift - 1))) >> shift
     wrapped = ((narrowed + 32768) & 0xFFFF) - 32768
     saturated = model.store_narrow(spectrum)
 
-    body = model.SAMPLES - LENGTH // 2
+    body = model.SAMPLES - length // 2
     outputs = {
         "saturate": model.overlap_add(model.fft_inverse(saturated)),
         "wrap": model.overlap_add(model.fft_inverse(wrapped)),
     }
 
-    block = model.Suppressor(LENGTH)
+    block = model.Suppressor(length)
     words = signals.chirp_words(np.repeat(x[:, None, :], model.CHANNELS, axis=1))
     excised = []
     for mode in (1, 2):
-        block.commit(mode, 0x0800, 7, 2)
+        block.commit(mode, 0x0800, default_rank(length) - 1, SMOOTH)
         excised.append(block.chirp(words)[1])
 
-    print("Clipped quadrature square wave at bin 5 (frame 1)")
+    print(f"Clipped quadrature square wave at bin 5 of {length} (frame 1)")
     print()
     value = narrowed[1, position]
     print(f"bin 5 after the shift: {value[0]} {value[1]:+d}j, "
@@ -295,23 +334,34 @@ def square_wave():
         error = out[:body] - x[:body]
         rows.append([name, f"{math.sqrt(np.mean(error.astype(float) ** 2)):.0f}", int(np.abs(error).max())])
     table(["store", "output error per component (LSB rms)", "largest error (LSB)"], rows)
-    frames = model.excise(saturated, model.power(saturated),
-                          model.floor_update(0, model.rank(model.power(saturated), 8), 2, True), 1, 0x0800)[1]
+    powers = model.power(saturated)
+    floor = model.floor_update(0, model.rank(powers, default_rank(length)), SMOOTH, True)
+    over = model.excise(saturated, powers, floor, 1, 0x0800)[1]
     print(f"excised bins per chirp: MODE 1 {excised[0]}, MODE 2 {excised[1]}, "
-          f"frames holding them (one channel): {sorted(set(np.nonzero(frames)[0].tolist()))}")
+          f"frames over threshold before the frame 0 rule (one channel): {sorted(set(np.nonzero(over)[0].tolist()))}")
+    occupied = powers[1:].max(axis=0) > 0
+    print(f"positions with power: {occupied.sum()}, of which {np.sum(floor[occupied] >= 1 << 31)} "
+          f"have a floor of 2^23 or more")
     print()
 
 
 def main():
-    check_suppressor_count()
-    threshold_check()
-    rate_tables()
-    floor_comparison()
-    lowest_level()
-    quantization()
-    short_frames()
-    chirp_start()
-    square_wave()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--frame-len", type=int, choices=(32, 64), default=32)
+    length = parser.parse_args().frame_len
+
+    print(f"FRAME_LEN {length}: F = {frame_count(length)} frames, default k = {default_rank(length)}, "
+          f"a = {SMOOTH}, T = {THRESH:g}")
+    print()
+    check_suppressor_count(length)
+    threshold_check(length)
+    rate_tables(length)
+    floor_comparison(length)
+    lowest_level(length)
+    quantization(length)
+    rank_choice(length)
+    chirp_start(length)
+    square_wave(length)
 
 
 if __name__ == "__main__":
