@@ -20,7 +20,7 @@ Parameters
 
 ``FRAME_LEN`` (N) is the frame length, 32 by default and legal at 64. The
 figures below are given for N = 64, with the N = 32 value in parentheses where
-it differs. The measured figures are for N = 64 except where N = 32 is named.
+it differs. The measured figures are for the built value, N = 32, unless N = 64 is named.
 
 ======================  ==========  ==========
 quantity                N = 64      N = 32

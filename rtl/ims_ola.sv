@@ -202,8 +202,12 @@ module ims_ola #(
     end
   end
 
+  // The output word loads only when a word is there, so it keeps its reset
+  // value until the first output instead of following the unreset pipeline.
   always_ff @(posedge clk) begin
-    if (room) begin
+    if (!rst_n) begin
+      {out_last, out_chan, out_data} <= '0;
+    end else if (room && (count != '0 || push)) begin
       {out_last, out_chan, out_data} <= (count != '0) ? queue[read_pointer] : result;
     end
   end

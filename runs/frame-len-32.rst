@@ -94,6 +94,7 @@ Not run
 -------
 
 Placement, the clock tree, routing and every sign-off check past mutants and
-coverage were not run at 32, so the placed cell count at 32 is not known.
-The measured figures of the specification come from the model at 64, apart
-from its section on frame length 32.
+coverage were not run at 32 in this change. The placement that followed is in
+*Placement at FRAME_LEN 32 from an empty build folder* (87,251 placed cells).
+The measured figures of the specification were recomputed at 32 afterwards
+(``python3 model/figures.py --frame-len 32``).
