@@ -14,9 +14,10 @@ synth-32           95ea2d9    synthesis       +8.8      0         n/a        n/a
 first-placement    762a32f    placement       +17.7     0         +12.3      401 (0.31%)     n/a    11,533 / 12,353           first-placement
 ci-placement-64    69d0367    placement       +17.7     0         +12.3      401 (0.31%)     n/a    11,533 / 12,353           placement-32
 ci-placement-32    ec0f8ee    placement       +27.5     0         +12.4      328 (0.26%)     n/a    10,666 / 12,353           placement-32
+ci-final-32        fdd4b23    placement       +28.6     0         +12.4      410 (0.32%)     n/a    10,629 / 12,353           placement-32
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
-Synthesis timing has no wires (``flow/synth_timing.tcl``). The two
-``ci-placement`` rows are ``bash .ci/run`` on a fresh clone with an empty build
+Synthesis timing has no wires (``flow/synth_timing.tcl``). The
+``ci-placement`` and ``ci-final`` rows are ``bash .ci/run`` on a fresh clone with an empty build
 folder. The synthesized area of the ``synth`` rows is Yosys's cell area less
 the macros.

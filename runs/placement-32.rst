@@ -70,6 +70,29 @@ The eight scan chains hold 1,307 ``clk`` registers each (chains 0 to 6) and
 The picture is the placement density. The spectrum bank fills the south edge
 in four facing pairs, with logic in the channels between the pin edges.
 
+Final run of this session
+-------------------------
+
+After the overlap-add output word was given a reset (found by the four-state
+check), the same script on a fresh clone of fdd4b23 passed all eight steps
+(the four-state check is now one of them). The figures moved little.
+
+=====================================  ============  ============
+figure                                 ec0f8ee       fdd4b23
+=====================================  ============  ============
+placed cells                           87,251        87,040
+utilization after placement            58.4%         58.3%
+setup WNS / TNS                        +27.5 ps / 0  +28.6 ps / 0
+hold WNS (ideal clocks)                +12.4 ps      +12.4 ps
+SLVT share of cells                    1.6%          1.0%
+overflowed routing tiles (placer)      328 (0.26%)   410 (0.32%)
+endpoints under the 40 ps margin       80            35
+=====================================  ============  ============
+
+The worst setup path of fdd4b23 runs from the free ``scan_en`` input to SE
+pins of the crossing's snapshot registers (+28.6 ps). The picture and the
+reports in ``runs/reports`` are from this run.
+
 Not run
 -------
 
