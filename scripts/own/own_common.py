@@ -1,0 +1,155 @@
+"""Shared steps of the project's own layout checks: OpenROAD runs, extraction, SPEF totals and endpoint slack."""
+
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+THREADS = "4"
+
+
+class CannotRun(Exception):
+    pass
+
+
+def run_check(name, body):
+    """Runs body(), which returns (passed, result line, detail lines). Exit 0 only on a pass."""
+    os.chdir(ROOT)
+    try:
+        passed, line, details = body()
+    except CannotRun as reason:
+        print(f"{name} FAIL: cannot run: {reason}")
+        sys.exit(2)
+    print(f"{name} {'PASS' if passed else 'FAIL'}: {line}")
+    for detail in details:
+        print(f"  {detail}")
+    sys.exit(0 if passed else 1)
+
+
+def need(path, what="input"):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{what} {path} not found")
+    return path
+
+
+def openroad(script, log, **env):
+    """Runs an OpenROAD Tcl script from the repository root with env added, its output into log."""
+    log = Path(log)
+    log.parent.mkdir(parents=True, exist_ok=True)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", THREADS, "-exit", str(script)]
+    environment = dict(os.environ, **{key: str(value) for key, value in env.items()})
+    environment.pop("CORNERS", None)
+    environment["CORNER"] = "SS"
+    try:
+        with open(log, "w") as stream:
+            done = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT)
+    except FileNotFoundError:
+        raise CannotRun("openroad not found")
+    if done.returncode != 0:
+        tail = " | ".join(log.read_text(errors="replace").strip().splitlines()[-3:])
+        raise CannotRun(f"{Path(script).name} stopped ({done.returncode}), see {log}: {tail}")
+
+
+def stamp_of(*paths):
+    text = []
+    for path in paths:
+        path = Path(path).resolve()
+        state = path.stat()
+        text.append(f"{path} {state.st_size} {state.st_mtime_ns}")
+    return hashlib.sha256("\n".join(text).encode()).hexdigest()
+
+
+def extraction(odb, work, layer_rc="build/tech/layer_rc.tcl"):
+    """OpenRCX SPEF and per-layer wire table of odb, made again when odb or the layer RC changed."""
+    odb, layer_rc, work = need(odb, "database"), need(layer_rc, "layer RC file"), Path(work)
+    spef, wires, stamp = work / "final.spef", work / "wires.tsv", work / "source.sha"
+    wanted = stamp_of(odb, layer_rc)
+    if not (spef.is_file() and wires.is_file() and stamp.is_file() and stamp.read_text().strip() == wanted):
+        stamp.unlink(missing_ok=True)
+        openroad(HERE / "extract.tcl", work / "extract.log", ODB=odb, OUT=work, LAYER_RC=layer_rc)
+        need(spef, "SPEF")
+        need(wires, "wire table")
+        stamp.write_text(wanted + "\n")
+    return spef, wires
+
+
+def endpoint_slack(odb, parasitics, out, sdc="constraints/flow.sdc"):
+    """Endpoint setup slack of odb, made again when its inputs changed."""
+    out = Path(out)
+    inputs = [need(odb, "database"), need(sdc, "SDC")] + ([] if parasitics in ("placement", "global_routing") else [need(parasitics, "SPEF")])
+    stamp = out.with_suffix(".sha")
+    wanted = stamp_of(*inputs) + " " + str(parasitics)
+    if not (out.is_file() and stamp.is_file() and stamp.read_text().strip() == wanted):
+        stamp.unlink(missing_ok=True)
+        openroad(HERE / "endpoint_slack.tcl", out.with_suffix(".log"), ODB=odb, PARASITICS=parasitics, OUT=out, SDC=sdc)
+        stamp.write_text(wanted + "\n")
+    return read_slacks(out)
+
+
+def read_slacks(path):
+    """{endpoint: worst setup slack in ns} from a table of timing facts (sign-off's or endpoint_slack.tcl's)."""
+    path = need(path, "slack table")
+    found, worst = {}, None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) >= 7:
+            side, role, value, pin = fields[1], fields[2], fields[4], fields[5]
+            if side != "max" or "setup" not in role:
+                continue
+            try:
+                value = float(value)
+            except ValueError:
+                raise CannotRun(f"{path}:{number}: slack '{value}' is no number")
+            found[pin] = min(value, found.get(pin, value))
+        elif fields[0] == "worst" and len(fields) >= 3 and fields[1] == "max":
+            worst = float(fields[2])
+        elif fields[0] in ("slack", "worst"):
+            raise CannotRun(f"{path}:{number}: cannot read '{line[:80]}'")
+    if not found:
+        raise CannotRun(f"{path} holds no setup endpoint")
+    if worst is not None and worst < min(found.values()) - 1e-4:
+        raise CannotRun(f"{path}: worst slack {worst} ns is on no listed endpoint")
+    return found
+
+
+UNITS = {"OHM": 1.0, "KOHM": 1e3, "PF": 1e3, "FF": 1.0, "NF": 1e6}
+
+
+def read_spef(path):
+    """{net: (total resistance in ohm, total capacitance in fF)}, ground and coupling capacitance together."""
+    text = need(path, "SPEF").read_text()
+    units = {}
+    for kind in ("R", "C"):
+        found = re.search(rf"^\*{kind}_UNIT\s+(\S+)\s+(\S+)", text, re.M)
+        if not found or found.group(2).upper() not in UNITS:
+            raise CannotRun(f"{path}: cannot read *{kind}_UNIT")
+        units[kind] = float(found.group(1)) * UNITS[found.group(2).upper()]
+    names = {}
+    start = text.find("*NAME_MAP")
+    first_net = text.find("\n*D_NET")
+    if first_net < 0:
+        raise CannotRun(f"{path} has no *D_NET")
+    if start >= 0:
+        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", text[start:first_net], re.M):
+            names[key] = name.replace("\\", "")
+    nets = {}
+    for block in text[first_net:].split("\n*D_NET ")[1:]:
+        head, _, rest = block.partition("\n")
+        fields = head.split()
+        if len(fields) < 2 or "*END" not in rest:
+            raise CannotRun(f"{path}: cannot read *D_NET {head[:60]}")
+        resistance = 0.0
+        if "*RES" in rest:
+            for line in rest.split("*RES", 1)[1].split("*END", 1)[0].strip().splitlines():
+                parts = line.split()
+                if len(parts) < 4:
+                    raise CannotRun(f"{path}: cannot read resistor '{line[:60]}'")
+                resistance += float(parts[3])
+        name = names.get(fields[0], fields[0].replace("\\", ""))
+        nets[name] = (resistance * units["R"], float(fields[1]) * units["C"])
+    return nets
