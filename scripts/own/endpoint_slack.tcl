@@ -1,0 +1,64 @@
+# Setup slack of every endpoint at SS with propagated clocks, one row each, in ns
+# ODB=... PARASITICS=placement|global_routing|FILE.spef OUT=... openroad -no_init -no_splash -threads 4 -exit scripts/own/endpoint_slack.tcl
+# Rows are those of sign-off's timing facts: slack, side, check role, at a port, slack, endpoint, startpoint.
+
+foreach name {ODB PARASITICS OUT} {
+  if {![info exists ::env($name)]} {
+    error "endpoint_slack: $name is not set"
+  }
+}
+set odb $::env(ODB)
+set parasitics $::env(PARASITICS)
+set out $::env(OUT)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
+foreach input [list $odb $sdc] {
+  if {![file exists $input]} {
+    error "endpoint_slack: $input not found"
+  }
+}
+if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
+  error "endpoint_slack: $parasitics is neither an estimate nor a SPEF file"
+}
+
+read_db $odb
+source flow/read_tech.tcl
+
+# Constraints
+# The SDC measures port budgets from the built tree only when clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# A flat netlist may have slashes in its names, so a SPEF that does gets another divider, as sign-off does.
+if {$parasitics in {placement global_routing}} {
+  estimate_parasitics -$parasitics
+} else {
+  set fh [open $parasitics]
+  set head [read $fh 2000000]
+  close $fh
+  set divider [lindex [regexp -inline -line {^\*DIVIDER (\S)} $head] 1]
+  if {$divider eq ""} {
+    error "endpoint_slack: $parasitics has no *DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  read_spef $parasitics
+  sta::set_path_divider /
+}
+
+# Endpoints
+set fh [open $out w]
+set count 0
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set start [get_property $end startpoint]
+  puts $fh [join [list slack max [$end check_role] [$pin is_top_level_port] \
+    [format %.6f [expr {[$end slack] * 1e9}]] [get_full_name $pin] [get_full_name $start]] \t]
+  incr count
+}
+puts $fh [join [list worst max [format %.6f [expr {[sta::worst_slack_cmd max] * 1e9}]]] \t]
+close $fh
+if {$count == 0} {
+  error "endpoint_slack: no timed endpoint in $odb"
+}
+puts "endpoint_slack: $count endpoints from $odb with $parasitics parasitics in $out"

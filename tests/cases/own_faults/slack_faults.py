@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Bad inputs for slack_correlation.py and stage_margins.py, as slack tables and stage scripts.
+
+correlation/: 1,200 endpoints whose estimate is within 5 ps of the extracted slack, except one in eight,
+which is 25 ps optimistic, so only about 88% of the worst 1,000 lie within 15 ps.
+margins/: an endpoint at +30 ps after the tree (margin 20 ps) that misses by 3 ps at sign-off.
+no_margin/: stage scripts where route.tcl writes no setup margin.
+"""
+
+import argparse
+import random
+from pathlib import Path
+
+
+def write(path, slacks):
+    rows = [f"slack\tmax\tsetup\t0\t{value / 1000:.6f}\t{pin}\tstart/CLK" for pin, value in slacks.items()]
+    rows.append(f"worst\tmax\t{min(slacks.values()) / 1000:.6f}")
+    path.write_text("\n".join(rows) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/own/faults")
+    out = Path(parser.parse_args().out)
+    draw = random.Random(11)
+
+    folder = out / "correlation"
+    folder.mkdir(parents=True, exist_ok=True)
+    extracted = {f"u_reg_{index}/D": draw.uniform(-20.0, 200.0) for index in range(1200)}
+    estimated = {pin: value + draw.uniform(-5.0, 5.0) + (25.0 if index % 8 == 0 else 0.0)
+                 for index, (pin, value) in enumerate(extracted.items())}
+    write(folder / "extracted.tsv", extracted)
+    write(folder / "estimated.tsv", estimated)
+
+    folder = out / "margins"
+    folder.mkdir(parents=True, exist_ok=True)
+    after_tree = {f"u_reg_{index}/D": 25.0 + index for index in range(500)}
+    final = {pin: value - 10.0 for pin, value in after_tree.items()}
+    after_tree["u_late/D"], final["u_late/D"] = 30.0, -3.0
+    write(folder / "cts.tsv", after_tree)
+    write(folder / "final.tsv", final)
+
+    folder = out / "no_margin"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "place.tcl").write_text("set setup_margin 40\nrepair_timing -setup -setup_margin $setup_margin\n")
+    (folder / "cts.tcl").write_text("set setup_margin 20\nrepair_timing -setup -setup_margin $setup_margin\n")
+    (folder / "route.tcl").write_text("repair_timing -setup -setup_margin 10\n")
+    print(f"slack tables and stage scripts in {out}/correlation, margins and no_margin")
+
+
+if __name__ == "__main__":
+    main()
