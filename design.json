@@ -76,6 +76,7 @@
       "+test=hrst",
       "+test=sync",
       "+test=square",
+      "+test=tone",
       "+test=regs"
     ]
   },

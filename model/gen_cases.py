@@ -44,6 +44,20 @@ def config(mode=1, thresh=0x0800, rank=RANK_RESET, smooth=2):
     return {"mode": mode, "thresh": thresh, "rank": rank, "smooth": smooth}
 
 
+def centred_tones(rng, bins, noise_level=16, above_noise_db=50):
+    """One tone per channel on a bin centre, a given power above the noise in its bin.
+
+    With the periodic Hann window a tone of amplitude A gives (A N/2)^2 in its bin
+    and noise of s rms gives s^2 3N/8, so A = s sqrt(10^(dB/10) 3 / (2N)).
+    """
+    amplitude = noise_level * np.sqrt(10 ** (above_noise_db / 10) * 3 / (2 * FRAME_LEN))
+    n = np.arange(model.SAMPLES)[:, None]
+    start = rng.uniform(-np.pi, np.pi, model.CHANNELS)[None, :]
+    frequency = np.asarray(bins)[None, :] / FRAME_LEN
+    signal = amplitude * np.exp(1j * (2 * np.pi * frequency * n + start)) + signals.noise(rng, noise_level)
+    return signals.quantize(signals.to_pairs(signal))
+
+
 # case definitions
 
 def case_workload(rng):
@@ -105,6 +119,17 @@ def case_sync(rng):
     ]
 
 
+def case_tone(rng):
+    # Bin N/4 is the frequency of bin 16 at FRAME_LEN 64, N/2 and -N/4 the band
+    # edge and its mirror, and bin 5 lies between them.
+    bins = (FRAME_LEN // 4, FRAME_LEN // 2, -FRAME_LEN // 4, 5)
+    return [
+        Chirp(centred_tones(rng, bins), config=config(1, 0x0A00)),
+        Chirp(centred_tones(rng, bins)),
+        Chirp(centred_tones(rng, bins), config=config(2, 0x0A00)),
+    ]
+
+
 def case_square(rng):
     square = np.repeat(signals.square_wave(5, FRAME_LEN)[:, None, :], model.CHANNELS, axis=1)
     return [Chirp(square, config=config(1)), Chirp(square, config=config(2))]
@@ -121,6 +146,7 @@ CASES = {
     "hrst": (case_hrst, 108),
     "sync": (case_sync, 109),
     "square": (case_square, 110),
+    "tone": (case_tone, 111),
 }
 
 

@@ -176,6 +176,7 @@ module bojnurd_ims_tb;
   int out_count = 0;
   int complete_count = 0;
   int out_chirp_of_line [MAX_LINES];
+  int first_word_of_line [MAX_LINES];
   int line_of_out_chirp [MAX_LINES];
   string case_suffixes [4] = '{".chirps.hex", ".in.hex", ".out.hex", ".excised.hex"};
 
@@ -233,6 +234,7 @@ module bojnurd_ims_tb;
     for (int i = 0; i < line_count; i++) begin
       lines[i] = chirp_line_t'(line_raw[i]);
       out_chirp_of_line[i] = -1;
+      first_word_of_line[i] = words_total + int'(lines[i].dropped_before);
       words_total += int'(lines[i].dropped_before) + int'(lines[i].words);
       if (lines[i].unused != '0) begin
         fail($sformatf("chirp line %0d has bits set above bit 53 (%016h)", i, line_raw[i]));
@@ -384,6 +386,9 @@ module bojnurd_ims_tb;
         end else begin
           chirp_index = out_index / CHIRP_WORDS;
           words_compared++;
+          if (loss_check) begin
+            check_loss(out_index, got[31:0]);
+          end
           if (got !== out_words[out_index]) begin
             mismatches++;
             fail($sformatf("output word %0d (chirp %0d = line %0d, channel %0d, sample %0d): expected %s, got %s",
@@ -407,6 +412,74 @@ module bojnurd_ims_tb;
       held_word = got;
     end
   end
+
+  // Loss on clean data
+  // In the tone run every output sample is held to its own input sample, and
+  // the last N/2 samples of a channel to the input under the falling half of
+  // the window, which alone covers them. The error may reach LOSS_LIMIT times
+  // the channel's input rms level (-34 dB). Excising frame 0 would leave
+  // sample 0 at about half the tone.
+  localparam real LOSS_LIMIT = 0.02;
+  localparam int TAPER_START = CHANNEL_WORDS - FRAME_LEN / 2;
+  bit loss_check = 1'b0;
+  real input_level [MAX_LINES][4];
+  real start_gain [MAX_LINES][4];
+  real worst_loss = 0.0;
+  int worst_loss_word = 0;
+  int loss_words = 0;
+
+  function automatic real magnitude(real in_phase, real quadrature);
+    return $sqrt(in_phase * in_phase + quadrature * quadrature);
+  endfunction
+
+  function automatic void measure_levels();
+    logic [31:0] word;
+    real power_sum;
+    for (int k = 0; k < complete_count; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        power_sum = 0.0;
+        for (int n = 0; n < CHANNEL_WORDS; n++) begin
+          word = in_words[first_word_of_line[line_of_out_chirp[k]] + 4 * n + c];
+          power_sum += magnitude(real'($signed(word[31:16])), real'($signed(word[15:0]))) ** 2;
+        end
+        input_level[k][c] = $sqrt(power_sum / CHANNEL_WORDS);
+      end
+    end
+  endfunction
+
+  function automatic void check_loss(int index, logic [31:0] got);
+    int chirp_index;
+    int chan;
+    int sample;
+    logic [31:0] word;
+    real weight;
+    real error;
+    real loss;
+    chirp_index = index / CHIRP_WORDS;
+    chan = (index / CHANNEL_WORDS) % 4;
+    sample = index % CHANNEL_WORDS;
+    word = in_words[first_word_of_line[line_of_out_chirp[chirp_index]] + 4 * sample + chan];
+    weight = 1.0;
+    if (sample >= TAPER_START) begin
+      weight = 0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * real'(sample - TAPER_START + FRAME_LEN / 2) / real'(FRAME_LEN));
+    end
+    error = magnitude(real'($signed(got[31:16])) - weight * real'($signed(word[31:16])),
+                      real'($signed(got[15:0])) - weight * real'($signed(word[15:0])));
+    loss = error / input_level[chirp_index][chan];
+    loss_words++;
+    if (sample == 0) begin
+      start_gain[chirp_index][chan] = magnitude(real'($signed(got[31:16])), real'($signed(got[15:0])))
+                                      / magnitude(real'($signed(word[31:16])), real'($signed(word[15:0])));
+    end
+    if (loss > worst_loss) begin
+      worst_loss = loss;
+      worst_loss_word = index;
+    end
+    if (loss > LOSS_LIMIT) begin
+      fail($sformatf("chirp %0d channel %0d sample %0d is %0.1f LSB from its input, %0.2f%% of the level %0.1f (limit %0.1f%%)",
+                     chirp_index, chan, sample, error, 100.0 * loss, input_level[chirp_index][chan], 100.0 * LOSS_LIMIT));
+    end
+  endfunction
 
   // Input credit: one word per three cycles on average, four at most in a burst.
   // The bucket counts thirds of a word and keeps one third of slack for the phase
@@ -995,6 +1068,11 @@ module bojnurd_ims_tb;
       offer_cycle[i] = 0;
       offer_seen[i] = 1'b0;
       last_out_cycle[i] = 0;
+      first_word_of_line[i] = 0;
+      foreach (input_level[i][c]) begin
+        input_level[i][c] = 1.0;
+        start_gain[i][c] = 0.0;
+      end
       first_accept[i] = 0;
       last_accept[i] = 0;
       backoff_cycles[i] = 0;
@@ -1035,6 +1113,9 @@ module bojnurd_ims_tb;
     load_case(name);
     if (errors > 0) begin
       finish_run();
+    end
+    if (loss_check) begin
+      measure_levels();
     end
     watchdog_cycles = 16 * in_count + 8 * out_count + 60000;
     fork
@@ -1190,6 +1271,20 @@ module bojnurd_ims_tb;
                        i + 1, spacing, i));
       end
     end
+  endtask
+
+  task automatic tone_checks();
+    if (loss_words != out_count) begin
+      fail($sformatf("the loss check saw %0d of %0d output words", loss_words, out_count));
+    end
+    for (int k = 0; k < complete_count; k++) begin
+      $display("tone: chirp %0d input level %0.1f %0.1f %0.1f %0.1f, sample 0 at %0.3f %0.3f %0.3f %0.3f of its input",
+               k, input_level[k][0], input_level[k][1], input_level[k][2], input_level[k][3],
+               start_gain[k][0], start_gain[k][1], start_gain[k][2], start_gain[k][3]);
+    end
+    $display("tone: largest error %0.2f%% of the level (%0.1f dB), at chirp %0d channel %0d sample %0d",
+             100.0 * worst_loss, 20.0 * $log10(worst_loss), worst_loss_word / CHIRP_WORDS,
+             (worst_loss_word / CHANNEL_WORDS) % 4, worst_loss_word % CHANNEL_WORDS);
   endtask
 
   // Register run
@@ -1512,6 +1607,7 @@ module bojnurd_ims_tb;
 
     case (test_name)
       "workload", "clean", "clip", "rank", "sync", "square", "rst", "hrst", "regs": ;
+      "tone": loss_check = 1'b1;
       "stalls": begin
         pace = PACE_RANDOM;
         ready_mode = READY_RANDOM;
@@ -1535,6 +1631,9 @@ module bojnurd_ims_tb;
     end
     if (test_name == "outduty") begin
       outduty_checks();
+    end
+    if (test_name == "tone") begin
+      tone_checks();
     end
 
     if (mismatches > 0) begin

@@ -44,6 +44,35 @@ if {$parasitics in {placement global_routing}} {
   sta::set_path_divider $divider
   read_spef $parasitics
   sta::set_path_divider /
+
+  # Every routed net with a load must be annotated. A name that the reader fails to match leaves its
+  # net unannotated, which the timer then takes as ideal without a word.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {[regexp -all {Found \d+} $report] != 2} {
+    error "endpoint_slack: cannot read report_parasitic_annotation"
+  }
+  set bare {}
+  foreach line [split $report \n] {
+    dict set bare [string map {\\ {}} [string trim $line]] 1
+  }
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+      if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} {
+        lappend missing [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "endpoint_slack: [llength $missing] routed nets have no parasitics from $parasitics, such as [lindex $missing 0]"
+  }
 }
 
 # Endpoints

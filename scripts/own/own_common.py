@@ -122,34 +122,43 @@ UNITS = {"OHM": 1.0, "KOHM": 1e3, "PF": 1e3, "FF": 1.0, "NF": 1e6}
 
 def read_spef(path):
     """{net: (total resistance in ohm, total capacitance in fF)}, ground and coupling capacitance together."""
-    text = need(path, "SPEF").read_text()
-    units = {}
-    for kind in ("R", "C"):
-        found = re.search(rf"^\*{kind}_UNIT\s+(\S+)\s+(\S+)", text, re.M)
-        if not found or found.group(2).upper() not in UNITS:
-            raise CannotRun(f"{path}: cannot read *{kind}_UNIT")
-        units[kind] = float(found.group(1)) * UNITS[found.group(2).upper()]
-    names = {}
-    start = text.find("*NAME_MAP")
-    first_net = text.find("\n*D_NET")
-    if first_net < 0:
-        raise CannotRun(f"{path} has no *D_NET")
-    if start >= 0:
-        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", text[start:first_net], re.M):
-            names[key] = name.replace("\\", "")
-    nets = {}
-    for block in text[first_net:].split("\n*D_NET ")[1:]:
-        head, _, rest = block.partition("\n")
-        fields = head.split()
-        if len(fields) < 2 or "*END" not in rest:
-            raise CannotRun(f"{path}: cannot read *D_NET {head[:60]}")
-        resistance = 0.0
-        if "*RES" in rest:
-            for line in rest.split("*RES", 1)[1].split("*END", 1)[0].strip().splitlines():
-                parts = line.split()
-                if len(parts) < 4:
-                    raise CannotRun(f"{path}: cannot read resistor '{line[:60]}'")
-                resistance += float(parts[3])
-        name = names.get(fields[0], fields[0].replace("\\", ""))
-        nets[name] = (resistance * units["R"], float(fields[1]) * units["C"])
-    return nets
+    path = need(path, "SPEF")
+    units, names, nets = {}, {}, {}
+    section, net, resistance, capacitance = "header", None, 0.0, 0.0
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            word = fields[0]
+            if word in ("*R_UNIT", "*C_UNIT"):
+                if len(fields) < 3 or fields[2].upper() not in UNITS:
+                    raise CannotRun(f"{path}:{number}: cannot read {line.strip()}")
+                units[word[1]] = float(fields[1]) * UNITS[fields[2].upper()]
+            elif word == "*NAME_MAP":
+                section = "names"
+            elif word in ("*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+                section = "between"
+            elif word == "*D_NET":
+                if net is not None or len(fields) < 3:
+                    raise CannotRun(f"{path}:{number}: cannot read {line.strip()[:60]}")
+                net, resistance, capacitance, section = fields[1], 0.0, float(fields[2]), "net"
+            elif word == "*RES" and net is not None:
+                section = "res"
+            elif word == "*END" and net is not None:
+                name = names.get(net, net.replace("\\", ""))
+                nets[name] = (resistance, capacitance)
+                net, section = None, "between"
+            elif word.startswith("*") and section in ("net", "res"):
+                section = "net"
+            elif section == "names" and word.startswith("*"):
+                names[word] = fields[1].replace("\\", "") if len(fields) > 1 else word
+            elif section == "res":
+                if len(fields) < 4:
+                    raise CannotRun(f"{path}:{number}: cannot read resistor {line.strip()[:60]}")
+                resistance += float(fields[3])
+    if set(units) != {"R", "C"}:
+        raise CannotRun(f"{path} has no *R_UNIT or *C_UNIT")
+    if net is not None or not nets:
+        raise CannotRun(f"{path} ends inside a net or has no *D_NET")
+    return {name: (ohms * units["R"], farads * units["C"]) for name, (ohms, farads) in nets.items()}
