@@ -91,7 +91,7 @@ def case_stalls(rng):
 
 
 def case_outduty(rng):
-    return [Chirp(interference(rng)) for _ in range(4)]
+    return [Chirp(interference(rng)) for _ in range(9)]
 
 
 def case_rst(rng):

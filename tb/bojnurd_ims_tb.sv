@@ -1012,10 +1012,16 @@ module bojnurd_ims_tb;
   endtask
 
   // Output ready
+  // In the outduty run the first chirps' output is taken exactly one cycle in
+  // three, the next ones' on a random third of the cycles, and the rest one
+  // cycle in five.
+  localparam int EXACT_CHIRPS = 4;
+  localparam int RANDOM_CHIRPS = 2;
+  int ready_cycles [MAX_LINES];
+
   initial begin
     int phase;
     int stall;
-    int duty;
     phase = 0;
     stall = 0;
     forever begin
@@ -1035,10 +1041,17 @@ module bojnurd_ims_tb;
           end
         end
         READY_DUTY: begin
-          duty = out_index < CHIRP_WORDS ? 3 : 5;
-          phase = phase % duty;
-          out_ready = phase == 0;
-          phase++;
+          if (out_index < EXACT_CHIRPS * CHIRP_WORDS) begin
+            out_ready = phase % 3 == 0;
+          end else if (out_index < (EXACT_CHIRPS + RANDOM_CHIRPS) * CHIRP_WORDS) begin
+            out_ready = $urandom_range(2) == 0;
+          end else begin
+            out_ready = phase % 5 == 0;
+          end
+          phase = (phase + 1) % 15;
+          if (out_ready && out_index < out_count && offer_seen[out_index / CHIRP_WORDS]) begin
+            ready_cycles[out_index / CHIRP_WORDS]++;
+          end
         end
         default: out_ready = 1'b1;
       endcase
@@ -1068,6 +1081,7 @@ module bojnurd_ims_tb;
       offer_cycle[i] = 0;
       offer_seen[i] = 1'b0;
       last_out_cycle[i] = 0;
+      ready_cycles[i] = 0;
       first_word_of_line[i] = 0;
       foreach (input_level[i][c]) begin
         input_level[i][c] = 1.0;
@@ -1252,24 +1266,44 @@ module bojnurd_ims_tb;
     print_figures();
   endtask
 
-  // out_ready at duty 1/3 keeps up with input every fourth cycle, at duty 1/5 it does not
+  // With the input offered every fourth cycle, chirp k's first word waits
+  // until chirp k-2's phase has been read out, and its last word can wait a
+  // cycle for chirp k-1's. Output taken at one word in three keeps every
+  // chirp 8,192 cycles after the last, and each chirp's first output word
+  // within 640 cycles of its last input word. Two chirps after the first one
+  // at one in five, in_ready must back off, and every word still arrives.
   task automatic outduty_checks();
+    int sustained;
     int spacing;
-    if (line_count < 4) begin
-      fail($sformatf("outduty has %0d chirps; showing in_ready back off needs a fourth", line_count));
+    int latency;
+    sustained = EXACT_CHIRPS + RANDOM_CHIRPS;
+    if (line_count != sustained + 3 || complete_count != line_count) begin
+      fail($sformatf("outduty needs %0d complete chirps, the case has %0d lines", sustained + 3, line_count));
+      return;
     end
-    for (int i = 1; i + 1 < line_count; i++) begin
-      spacing = first_accept[i + 1] - first_accept[i];
-      $display("outduty: chirp %0d starts %0d cycles after chirp %0d, its first word waited %0d cycles",
-               i + 1, spacing, i, first_wait[i + 1]);
-      if (i == 1 && spacing > 8192 + 256) begin
-        fail($sformatf("with chirp 0's output at duty 1/3, chirp 2 starts %0d cycles after chirp 1 (at most 8448)",
-                       spacing));
+    for (int i = 0; i < line_count; i++) begin
+      spacing = i > 0 ? first_accept[i] - first_accept[i - 1] : 0;
+      latency = offer_cycle[i] - last_accept[i];
+      $display("outduty: chirp %0d starts %0d cycles after the last, waited %0d cycles for in_ready, latency %0d, output %0d cycles at %0.3f ready",
+               i, spacing, backoff_cycles[i], latency, last_out_cycle[i] - offer_cycle[i],
+               real'(ready_cycles[i]) / real'(last_out_cycle[i] - offer_cycle[i]));
+      if (i > sustained + 1) begin
+        continue;
       end
-      if (i >= 2 && spacing <= 8192 + 1024) begin
-        fail($sformatf("with the output at duty 1/5, chirp %0d starts only %0d cycles after chirp %0d; in_ready did not back off",
-                       i + 1, spacing, i));
+      if (i <= sustained && backoff_cycles[i] != 0) begin
+        fail($sformatf("in_ready held chirp %0d's words back for %0d cycles with the output taken at one word in three",
+                       i, backoff_cycles[i]));
       end
+      if (i > 0 && spacing != 4 * CHIRP_WORDS) begin
+        fail($sformatf("chirp %0d starts %0d cycles after chirp %0d, not %0d", i, spacing, i - 1, 4 * CHIRP_WORDS));
+      end
+      if (i <= sustained && latency > 640) begin
+        fail($sformatf("chirp %0d's first output word came %0d cycles after its last input word (at most 640)", i, latency));
+      end
+    end
+    if (backoff_cycles[sustained + 2] < 1024) begin
+      fail($sformatf("with chirp %0d's output at one word in five, chirp %0d waited only %0d cycles; in_ready did not back off",
+                     sustained, sustained + 2, backoff_cycles[sustained + 2]));
     end
   endtask
 
