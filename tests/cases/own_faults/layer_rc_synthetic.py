@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Synthetic wire table and SPEF for layer_rc_fit.py, built from the flow's own layer RC.
-
-By default M4's capacitance is 10% above the flow's value and only five nets run on M7, so the check must
-fail on both. With --clean every layer matches the flow and the check must pass.
-"""
+"""Synthetic wire table and SPEF for layer_rc_fit.py: M4 C 10% high and five nets on M7, or --clean."""
 
 import argparse
 import random

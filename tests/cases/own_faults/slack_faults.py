@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs for slack_correlation.py and stage_margins.py, as slack tables and stage scripts.
-
-correlation/: 1,200 endpoints whose estimate is within 5 ps of the extracted slack, except one in eight,
-which is 25 ps optimistic, so only about 88% of the worst 1,000 lie within 15 ps.
-margins/: an endpoint at +30 ps after the tree (margin 20 ps) that misses by 3 ps at sign-off.
-no_margin/: stage scripts where route.tcl writes no setup margin.
-"""
+"""Bad slack tables and stage scripts for slack_correlation.py and stage_margins.py."""
 
 import argparse
 import random
@@ -24,6 +18,7 @@ def main():
     out = Path(parser.parse_args().out)
     draw = random.Random(11)
 
+    # One endpoint in eight is estimated 25 ps optimistic, so about 88% lie within 15 ps
     folder = out / "correlation"
     folder.mkdir(parents=True, exist_ok=True)
     extracted = {f"u_reg_{index}/D": draw.uniform(-20.0, 200.0) for index in range(1200)}
@@ -32,6 +27,7 @@ def main():
     write(folder / "extracted.tsv", extracted)
     write(folder / "estimated.tsv", estimated)
 
+    # One endpoint meets the 20 ps tree margin and misses at sign-off
     folder = out / "margins"
     folder.mkdir(parents=True, exist_ok=True)
     after_tree = {f"u_reg_{index}/D": 25.0 + index for index in range(500)}
@@ -40,6 +36,7 @@ def main():
     write(folder / "cts.tsv", after_tree)
     write(folder / "final.tsv", final)
 
+    # route.tcl writes no margin
     folder = out / "no_margin"
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "place.tcl").write_text("set setup_margin 40\nrepair_timing -setup -setup_margin $setup_margin\n")
