@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone.
 Each row is a fault that was shown with a failing case, the fix that was made
-to the plan, and the bench run or flow run that covers it. Rows R11 and up
-were found while the specification was written.
+to the plan, and the bench run or flow run that covers it. Rows R11 to R13
+were found while the specification was written, and R14 and R15 in a second
+reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,28 @@ were found while the specification was written.
      - low
      - Bins whose floor is 2^23 or more are never excised.
      - model figures, bench run ``workload`` (strong tone)
+   * - R14
+     - A clean tone 50 dB above the noise in its bin, with T = 10. Frame 0 is
+       half zeros, so its window starts with a step that spreads the tone
+       over every bin, far above floors set by full frames. Excised like the
+       other frames, most of its bins are zeroed, and output sample 0 comes
+       out at about 0.55 of the tone.
+     - high
+     - Frame 0 passes unchanged. Interference in a chirp's first N/2 samples
+       is then removed only through frame 1.
+     - bench run ``tone`` (every sample within 2% of the input level, sample
+       0 at 0.996 to 1.002 of its input), model figures
+   * - R15
+     - Input every fourth cycle and ``out_ready`` high one cycle in three.
+       Without an output queue the port gets no word while each frame's
+       second half passes the inverse side or a floor pass runs, so ready
+       cycles in those gaps are lost. The output then needs more than 8,192
+       cycles a chirp, and latency passes 640 (a copy of the design with a
+       two-word queue reaches 679).
+     - medium
+     - The overlap-add sends its words through a 16-word queue, and the
+       inverse side stops only when the queue is full. The port keeps taking
+       words while second halves pass and while the next channel's floor
+       pass starts.
+     - bench run ``outduty`` (chirps 8,192 cycles apart, latency 439, output
+       of a chirp in 6,736 to 6,903 cycles)
