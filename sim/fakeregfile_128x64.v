@@ -32,10 +32,15 @@ module fakeregfile_128x64 (
   end
 
   // The nonblocking update above lands after this read, so a read of the
-  // address being written returns the old word, as the macro does.
+  // address being written returns the old word, as the macro does. An edge
+  // with ren_in low leaves the output undefined, as the kit's fake memories
+  // have it, so it takes random bits and a design that counts on the last
+  // word holding fails in simulation.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {$random, $random};
     end
   end
 
