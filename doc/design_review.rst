@@ -132,13 +132,14 @@ reading of the plan.
      - Input every fourth cycle and ``out_ready`` high one cycle in three.
        Without an output queue the port gets no word while each frame's
        second half passes the inverse side or a floor pass runs, so ready
-       cycles in those gaps are lost. The output then needs more than 8,192
-       cycles a chirp, and latency passes 640 (a copy of the design with a
-       two-word queue reaches 679).
+       cycles in those gaps are lost. A chirp's output then takes so long
+       that the chirp after next finds its spectrum phase still busy, and
+       ``in_ready`` backs off at the required input rate (a copy of the
+       design with a two-word queue starts chirps up to 8,433 cycles apart).
      - medium
      - The overlap-add sends its words through a 16-word queue, and the
        inverse side stops only when the queue is full. The port keeps taking
        words while second halves pass and while the next channel's floor
        pass starts.
      - bench run ``outduty`` (chirps 8,192 cycles apart, latency 439, output
-       of a chirp in 6,736 to 6,903 cycles)
+       of a chirp in 6,590 to 6,738 cycles)
