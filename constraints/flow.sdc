@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 source constraints/block.sdc
 
 # test enables
-# They settle several shift cycles before a capture, so the enable trees get the whole period.
+# They change only between shift and capture, with the clocks stopped or at the 10 ns shift period,
+# and sign-off holds them constant in both of its modes. Their trees are bounded to half the shift
+# period, so the flow neither chains buffers across the die for them nor repairs their hold.
 set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
-set_input_delay 0 -clock hclk -add_delay [get_ports {scan_en test_mode}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]

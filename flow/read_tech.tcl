@@ -20,12 +20,27 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 
 # timing views
 # The kit's full adder has arcs from its CON output to SN, which OpenSTA reports once per file.
+# With CORNERS set (SS FF) every corner is loaded for repair. The macros have a typical view only,
+# which each corner reads.
 suppress_message STA 1212
-foreach flavour {R L SL} {
-  read_liberty $tech_dir/lib/asap7sc7p5t_${flavour}_${corner}.lib
-}
-foreach macro $macros {
-  read_liberty $kit/lib/NLDM/$macro.lib
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour {R L SL} {
+      read_liberty -corner $corner $tech_dir/lib/asap7sc7p5t_${flavour}_${corner}.lib
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+    }
+  }
+} else {
+  foreach flavour {R L SL} {
+    read_liberty $tech_dir/lib/asap7sc7p5t_${flavour}_${corner}.lib
+  }
+  foreach macro $macros {
+    read_liberty $kit/lib/NLDM/$macro.lib
+  }
 }
 
 # cell lists
