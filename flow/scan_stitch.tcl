@@ -19,6 +19,36 @@ foreach inst [$block getInsts] {
   lappend domain($clock) $inst
 }
 
+# Drivers left without a load
+# The tie and buffer that held a scan output low would keep driving a net
+# named like the port, which write_verilog turns into a second driver.
+proc remove_dead_drivers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
+}
+
 # Chains per domain
 # The SDC times chain 7 on hclk and chains 0 to 6 on clk.
 set chain_ports(hclk) {7}
@@ -90,7 +120,9 @@ foreach chain [lsort -integer -index 0 $chains] {
   # The RTL ties scan_out low. Its port now takes the chain's last QN
   # through a buffer placed at the last register.
   set out [$block findBTerm "scan_out\[$index\]"]
+  set tied_net [$out getNet]
   $out disconnect
+  remove_dead_drivers $tied_net
   set out_net [odb::dbNet_create $block "scan_out_net_$index"]
   $out connect $out_net
   set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
