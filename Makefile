@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth cell-counts floorplan place early model-figures cases bench four-state test signoff FORCE
+.PHONY: all tech synth cell-counts floorplan place cts route gds early model-figures cases bench four-state test signoff FORCE
 
 export TMPDIR ?= /tmp
 THREADS ?= 4
@@ -99,11 +99,39 @@ four-state:
 test:
 	bash scripts/run_checks.sh
 
-# whole flow and sign-off
-# The clock tree, routing and finishing stages are not written yet, so this stops after placement.
-build/pnr/final.odb: build/pnr/place.odb
-	@echo "build/pnr/final.odb: the clock tree, routing and finishing stages are not written yet" >&2
-	@exit 1
+# clock tree, routing and finishing
+# These stages repair hold at SS and FF, so both corners are loaded.
+PNR_CORNERS := CORNERS="SS FF"
 
-signoff: build/pnr/final.odb
-	signoff run $(TOML) --out build/signoff
+build/pnr/cts.sha: flow/cts.tcl build/pnr/place.sha FORCE | build/pnr/place.odb
+	$(call stamp,)
+
+build/pnr/cts.odb: build/pnr/cts.sha
+	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/cts.log flow/cts.tcl
+
+build/pnr/grt.sha: flow/route.tcl build/pnr/cts.sha FORCE | build/pnr/cts.odb
+	$(call stamp,)
+
+build/pnr/grt.odb: build/pnr/grt.sha
+	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/grt.log flow/route.tcl
+
+build/pnr/final.sha: flow/detail_route.tcl build/pnr/grt.sha FORCE | build/pnr/grt.odb
+	$(call stamp,)
+
+build/pnr/final.odb: build/pnr/final.sha
+	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/detail_route.log flow/detail_route.tcl
+
+build/pnr/gds.sha: flow/stream_gds.sh build/pnr/final.sha FORCE | build/pnr/final.odb
+	$(call stamp,)
+
+build/pnr/final.gds: build/pnr/gds.sha
+	PNR_DIR=build/pnr bash flow/stream_gds.sh > build/pnr/stream_gds.log 2>&1
+
+cts: build/pnr/cts.odb
+route: build/pnr/final.odb
+gds: build/pnr/final.gds
+
+# whole sign-off
+# The command's run, then the project's own checks, then the figures into runs/.
+signoff: build/pnr/final.gds
+	bash scripts/signoff_run.sh

@@ -32,12 +32,14 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # Tree
 # Clock wires are estimated on M5 (read_tech sets it), where the tree is routed.
 # LVT buffers keep the insertion delay and its spread between corners small.
-# Dummy loads are left out: with two corners loaded the builder picks a
+# Clusters of 30 give each 24-register clock gate of the floor estimator one
+# leaf buffer, so the gate's clock pin is not far ahead of its enable's
+# launch. Dummy loads are left out: with two corners loaded the builder picks a
 # dummy inverter from the second corner's library and stops (CTS-0118).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set root_buffer BUFx24_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels \
   -repair_clock_nets -dont_use_dummy_load
 write_db $pnr_dir/cts_tree.odb
 
@@ -128,8 +130,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup and hold repair
-# The clock-tree margin leaves room for routing; hold is repaired at SS and FF.
-set setup_margin 20
+# The clock-tree margin leaves room for routing, which took about 120 ps
+# from the worst paths at global route. Hold is repaired at SS and FF.
+set setup_margin 40
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 72

@@ -1,4 +1,4 @@
-include = "signoff/bojnurd_ims.limits.toml"
+include = ["signoff/bojnurd_ims.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
