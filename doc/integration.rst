@@ -49,6 +49,20 @@ Signals and clocks use M2 to M7, so the SoC may route over the block on M8
 and M9 only where it does not touch the block's own M8 and M9 mesh, which
 carries the VDD and VSS pins. The SoC grid must land on that mesh.
 
+Supply
+------
+
+VDD and VSS enter only through the M9 straps of the block's mesh (1.6 um
+wide, 10.8 um pitch for each net). Sign-off assumes that the SoC lands one
+supply bump pad of 16 um on a 50 um grid for each net, with VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
+block's lower left corner, and that each pad feeds every strap of its net
+underneath it. That gives 16 VDD and 12 VSS bumps over the block. The feed
+points are written by ``flow/power_sources.tcl`` into
+``signoff/power_sources.toml``. A coarser bump grid, or bumps shared with a
+neighbour, raises the block's static drop, which the specification limits
+to 2%.
+
 Test
 ----
 

@@ -339,8 +339,10 @@ macro pins can be legalized there. Gaps between macros and the core edge are
 at least 18 um, because rows under 14 um get no tap cells.
 
 The grid uses M1 and M2 rails, M5 and M6 straps at 5.4 um (M5 crossing the
-macros' M4 supply pins), M7 risers and an M8 and M9 mesh at 21.6 um that
-carries the block's supply pins. Signals use M2 to M7, clocks M4 to M7.
+macros' M4 supply pins), M7 risers and an M8 and M9 mesh with a strap of each
+net every 10.8 um, which carries the block's supply pins. Signals use M2 to
+M7, clocks M4 to M7. The supply bumps that sign-off assumes over the block
+are given in the *Bojnurd-IMS integration notes* (section Supply).
 
 Size
 ----
