@@ -27,14 +27,16 @@ def main():
     write(folder / "extracted.tsv", extracted)
     write(folder / "estimated.tsv", estimated)
 
-    # One endpoint meets the 20 ps tree margin and misses at sign-off
+    # One endpoint meets the 20 ps tree margin of its own stage scripts and misses at sign-off
     folder = out / "margins"
-    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "flow").mkdir(parents=True, exist_ok=True)
     after_tree = {f"u_reg_{index}/D": 25.0 + index for index in range(500)}
     final = {pin: value - 10.0 for pin, value in after_tree.items()}
     after_tree["u_late/D"], final["u_late/D"] = 30.0, -3.0
     write(folder / "cts.tsv", after_tree)
     write(folder / "final.tsv", final)
+    for script, margin in (("place.tcl", 40), ("cts.tcl", 20), ("route.tcl", 10)):
+        (folder / "flow" / script).write_text(f"set setup_margin {margin}\nrepair_timing -setup -setup_margin $setup_margin\n")
 
     # route.tcl writes no margin
     folder = out / "no_margin"
