@@ -23,17 +23,13 @@ if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
 read_db $odb
 source flow/read_tech.tcl
 
-# Constraints
-# The SDC measures port budgets from the built tree only when clock_tree_built is set.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # Parasitics
 # A flat netlist may have slashes in its names, so a SPEF that does gets another divider, as sign-off does.
-if {$parasitics in {placement global_routing}} {
-  estimate_parasitics -$parasitics
-} else {
+proc load_parasitics {parasitics} {
+  if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
+    return
+  }
   set fh [open $parasitics]
   set head [read $fh 2000000]
   close $fh
@@ -44,7 +40,19 @@ if {$parasitics in {placement global_routing}} {
   sta::set_path_divider $divider
   read_spef $parasitics
   sta::set_path_divider /
+}
 
+# Constraints
+# The SDC measures port budgets from the built tree's mean arrival when clock_tree_built is set, so
+# the parasitics are loaded ahead of it. They are loaded again after it, because the timer does not
+# apply the SDC's port loads to parasitics that were read before them.
+load_parasitics $parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+load_parasitics $parasitics
+
+if {$parasitics ni {placement global_routing}} {
   # Every routed net with a load must be annotated. A name that the reader fails to match leaves its
   # net unannotated, which the timer then takes as ideal without a word.
   sta::redirect_string_begin

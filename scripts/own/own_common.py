@@ -68,7 +68,7 @@ def extraction(odb, work, layer_rc="build/tech/layer_rc.tcl"):
     """OpenRCX SPEF and per-layer wire table of odb, made again when odb or the layer RC changed."""
     odb, layer_rc, work = need(odb, "database"), need(layer_rc, "layer RC file"), Path(work)
     spef, wires, stamp = work / "final.spef", work / "wires.tsv", work / "source.sha"
-    wanted = stamp_of(odb, layer_rc)
+    wanted = stamp_of(odb, layer_rc, HERE / "extract.tcl")
     if not (spef.is_file() and wires.is_file() and stamp.is_file() and stamp.read_text().strip() == wanted):
         stamp.unlink(missing_ok=True)
         openroad(HERE / "extract.tcl", work / "extract.log", ODB=odb, OUT=work, LAYER_RC=layer_rc)
@@ -83,7 +83,7 @@ def endpoint_slack(odb, parasitics, out, sdc="constraints/flow.sdc"):
     out = Path(out)
     inputs = [need(odb, "database"), need(sdc, "SDC")] + ([] if parasitics in ("placement", "global_routing") else [need(parasitics, "SPEF")])
     stamp = out.with_suffix(".sha")
-    wanted = stamp_of(*inputs) + " " + str(parasitics)
+    wanted = stamp_of(*inputs, HERE / "endpoint_slack.tcl", "flow/read_tech.tcl") + " " + str(parasitics)
     if not (out.is_file() and stamp.is_file() and stamp.read_text().strip() == wanted):
         stamp.unlink(missing_ok=True)
         openroad(HERE / "endpoint_slack.tcl", out.with_suffix(".log"), ODB=odb, PARASITICS=parasitics, OUT=out, SDC=sdc)
@@ -106,8 +106,8 @@ def read_slacks(path):
             except ValueError:
                 raise CannotRun(f"{path}:{number}: slack '{value}' is no number")
             found[pin] = min(value, found.get(pin, value))
-        elif fields[0] == "worst" and len(fields) >= 3 and fields[1] == "max":
-            worst = float(fields[2])
+        elif fields[0] == "worst" and len(fields) >= 3 and fields[1] in ("max", "min"):
+            worst = float(fields[2]) if fields[1] == "max" else worst
         elif fields[0] in ("slack", "worst"):
             raise CannotRun(f"{path}:{number}: cannot read '{line[:80]}'")
     if not found:

@@ -27,12 +27,12 @@ def margins(flow_dir):
     return found, absent
 
 
-def signoff_table(folder, final):
-    """Sign-off's setup facts for the main mode at SS, if they are at least as new as the final database."""
-    table = Path(folder) / "timing" / "func" / "SS" / "sta.tsv"
-    if table.is_file() and Path(final).is_file() and table.stat().st_mtime >= Path(final).stat().st_mtime:
-        return table
-    return None
+def signoff_tables(folder, final):
+    """Sign-off's setup facts at SS for every mode, if they are at least as new as the final database."""
+    tables = sorted(Path(folder).glob("timing/*/SS/sta.tsv"))
+    if tables and Path(final).is_file() and all(table.stat().st_mtime >= Path(final).stat().st_mtime for table in tables):
+        return tables
+    return []
 
 
 def check(arguments):
@@ -49,8 +49,12 @@ def check(arguments):
         tree_source = f"{arguments.cts} (placement parasitics)"
     if arguments.final_table:
         final, final_source = read_slacks(arguments.final_table), arguments.final_table
-    elif table := signoff_table(arguments.signoff, arguments.final):
-        final, final_source = read_slacks(table), f"{table} (sign-off, func at SS)"
+    elif tables := signoff_tables(arguments.signoff, arguments.final):
+        final = {}
+        for table in tables:
+            for pin, slack in read_slacks(table).items():
+                final[pin] = min(slack, final.get(pin, slack))
+        final_source = f"{arguments.signoff}/timing ({', '.join(table.parts[-3] for table in tables)} at SS, the worst of each endpoint)"
     else:
         spef, _ = extraction(arguments.final, arguments.work)
         final = endpoint_slack(arguments.final, spef, f"{arguments.out}/extracted.tsv", arguments.sdc)
@@ -58,11 +62,16 @@ def check(arguments):
 
     # Endpoints that met the clock tree's margin
     margin = found["clock tree"] / 1000.0
+    # Sign-off holds the test enables constant in every mode, so their endpoints are not timed there and
+    # cannot fail. Names that do not match would look the same, so the endpoints that sign-off times must
+    # be found after the tree.
     met = [pin for pin, slack in after_tree.items() if slack >= margin]
     judged = [pin for pin in met if pin in final]
     unseen = len(met) - len(judged)
-    if unseen > 0.01 * max(len(met), 1):
-        raise CannotRun(f"{unseen} of {len(met)} endpoints that met the margin are not timed at sign-off")
+    strangers = [pin for pin in final if pin not in after_tree]
+    if len(strangers) > 0.01 * len(final):
+        raise CannotRun(f"{len(strangers)} of {len(final)} endpoints timed at sign-off are not timed after the tree, "
+                        f"such as {strangers[0]}")
     failing = sorted((pin for pin in judged if final[pin] < 0), key=lambda pin: final[pin])
 
     passed = not failing
