@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth cell-counts floorplan place cts route gds early model-figures cases bench four-state test signoff FORCE
+.PHONY: all tech synth cell-counts floorplan place cts route eco gds early model-figures cases bench four-state test signoff FORCE
 
 export TMPDIR ?= /tmp
 THREADS ?= 4
@@ -115,23 +115,47 @@ build/pnr/grt.sha: flow/route.tcl build/pnr/cts.sha FORCE | build/pnr/cts.odb
 build/pnr/grt.odb: build/pnr/grt.sha
 	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/grt.log flow/route.tcl
 
-build/pnr/final.sha: flow/detail_route.tcl build/pnr/grt.sha FORCE | build/pnr/grt.odb
+build/pnr/route.sha: flow/detail_route.tcl build/pnr/grt.sha FORCE | build/pnr/grt.odb
+	$(call stamp,)
+
+build/pnr/route.odb: build/pnr/route.sha
+	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/detail_route.log flow/detail_route.tcl
+
+build/pnr/final.sha: flow/fill.tcl build/pnr/route.sha FORCE | build/pnr/route.odb
 	$(call stamp,)
 
 build/pnr/final.odb: build/pnr/final.sha
-	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/detail_route.log flow/detail_route.tcl
+	$(PNR_ENV) $(OPENROAD) -log build/pnr/fill.log flow/fill.tcl
 
 build/pnr/gds.sha: flow/stream_gds.sh build/pnr/final.sha FORCE | build/pnr/final.odb
 	$(call stamp,)
 
 build/pnr/final.gds: build/pnr/gds.sha
-	PNR_DIR=build/pnr bash flow/stream_gds.sh > build/pnr/stream_gds.log 2>&1
+	PNR_DIR=build/pnr bash flow/stream_gds.sh final > build/pnr/stream_gds.log 2>&1
+
+build/pnr/reports/layout.png: build/pnr/final.odb
+	DB_NAME=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/pnr/report_final.log flow/report_final.tcl
+
+# ECO against the routed block's own extraction
+# It is not part of the signed-off flow yet: its database has had no sign-off run.
+build/pnr/rcx.sha: scripts/own/extract.tcl build/pnr/final.sha FORCE | build/pnr/final.odb
+	$(call stamp,)
+
+build/pnr/rcx/final.spef: build/pnr/rcx.sha
+	ODB=build/pnr/final.odb OUT=build/pnr/rcx $(OPENROAD) -log build/pnr/rcx.log scripts/own/extract.tcl
+
+build/pnr/eco.sha: flow/eco.tcl build/pnr/rcx.sha FORCE | build/pnr/rcx/final.spef
+	$(call stamp,)
+
+build/pnr/eco.odb: build/pnr/eco.sha
+	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/eco.log flow/eco.tcl
 
 cts: build/pnr/cts.odb
 route: build/pnr/final.odb
-gds: build/pnr/final.gds
+gds: build/pnr/final.gds build/pnr/reports/layout.png
+eco: build/pnr/eco.odb
 
 # whole sign-off
-# The command's run, then the project's own checks, then the figures into runs/.
-signoff: build/pnr/final.gds
+# The command's run, then the project's own checks.
+signoff: build/pnr/final.gds build/pnr/reports/layout.png
 	bash scripts/signoff_run.sh

@@ -46,7 +46,8 @@ write_db $pnr_dir/cts_tree.odb
 # Leaves of each root
 # Starting from the net that the port or the clock gate drives, the tree's
 # buffers (and any that repair added) are followed down to the nets that
-# reach registers.
+# reach flops. Nets that reach only clock gates sit high in the tree and
+# are no leaves.
 proc clock_leaves {root_name} {
   set block [ord::get_db_block]
   set pending [list [$block findNet $root_name]]
@@ -67,7 +68,7 @@ proc clock_leaves {root_name} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match SDFH* $master] || [string match DFF* $master]} {
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
         incr registers
       }
     }

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# GDS of the final DEF, standard cells kept as instances of the kit's layouts
+# GDS of a DEF (default final.def), standard cells kept as instances of the kit's layouts
 set -euo pipefail
 
 pnr_dir=${PNR_DIR:-build/pnr}
+name=${1:-final}
 kit=$FLOW_HOME/platforms/asap7
 python=${PYTHON_EXE:-python3}
 
@@ -20,10 +21,10 @@ $python "$FLOW_HOME/util/generate_klayout_tech.py" \
 # stay empty in the stream.
 GDS_ALLOW_EMPTY='fake.*' klayout -zz \
   -rd design_name=bojnurd_ims \
-  -rd in_def="$pnr_dir/final.def" \
+  -rd in_def="$pnr_dir/$name.def" \
   -rd in_files="$(echo "$kit"/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds)" \
   -rd seal_file="" \
-  -rd out_file="$pnr_dir/final.gds" \
+  -rd out_file="$pnr_dir/$name.gds" \
   -rd tech_file="$pnr_dir/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

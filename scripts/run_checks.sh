@@ -44,6 +44,8 @@ fi
 step placed_checks env PNR_DIR=build/pnr SDC=constraints/flow.sdc openroad -no_init -exit flow/check_place.tcl
 step early signoff run signoff/bojnurd_ims.toml --early build/pnr/place.odb
 step floorplan_check env PNR_DIR=build/pnr openroad -no_init -exit scripts/check_floorplan.tcl
+step scan_shift python3 scripts/scan_shift.py --odb build/pnr/place.odb --lengths build/pnr/place.log \
+  --threads 4 --out build/scan_shift_placed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

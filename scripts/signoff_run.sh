@@ -31,14 +31,14 @@ grep '^SIGNOFF' build/own/signoff.log
 step scan_shift python3 scripts/scan_shift.py build/pnr/final.v --lengths build/pnr/place.log \
   --threads 4 --out build/scan_shift
 
-# Clock tree at both corners, one corner a session
-for corner in SS FF; do
-  step "clock_tree_$corner" env DB=build/pnr/final.odb CORNER=$corner openroad -no_init -threads 4 -exit \
-    scripts/clock_tree.tcl
-done
-
 # SLVT share, outline, layer RC, slack correlation and stage margins
 step own_checks bash scripts/own/run_all.sh
+
+# Clock tree at both corners, one corner a session, on the own checks' OpenRCX extraction
+for corner in SS FF; do
+  step "clock_tree_$corner" env DB=build/pnr/final.odb CORNER=$corner SPEF=build/own/extract/final.spef \
+    openroad -no_init -threads 4 -exit scripts/clock_tree.tcl
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
