@@ -324,6 +324,15 @@ utilization of the synthesized cells and macros, which gives 184.4 um, an
 aspect of 1.16. A 2:1 outline would leave only 42 um above the bank, too
 little for the 42 um tall 256x32 and its halo (design review R10).
 
+The outline is fixed at RTL freeze:
+
+======  ==========  ==========  ===========  ======
+        width       height      area         aspect
+======  ==========  ==========  ===========  ======
+die     218.106 um  188.730 um  41,163 um2   1.16
+core    213.786 um  184.410 um  39,424 um2   1.16
+======  ==========  ==========  ===========  ======
+
 Above the bank the data flow runs west to east. The framer with its two
 128x64 macros (a facing pair) and the forward FFT with its 32x46 sit in the
 west, near the input pins. The 256x32 floor memory stands on the two middle
@@ -343,6 +352,40 @@ macros' M4 supply pins), M7 risers and an M8 and M9 mesh with a strap of each
 net every 10.8 um, which carries the block's supply pins. Signals use M2 to
 M7, clocks M4 to M7. The supply bumps that sign-off assumes over the block
 are given in the *Bojnurd-IMS integration notes* (section Supply).
+
+Clock tree and routing
+----------------------
+
+Each clock gets its own tree of LVT buffers (BUFx8 to BUFx16f, BUFx24 at the
+root), built with the wire RC of M5, where the tree is routed. Clusters of up
+to 30 sinks within 50 um give each 24-register clock gate of the floor
+estimator a single leaf buffer, so that the gate's clock pin is not far ahead
+of the registers that launch its enable. The 13 SRAM clock pins are taken off
+the clock nets before the tree is built and joined afterwards to the nearest
+leaf that drives flops of their own root. The tree builder would otherwise put
+the macros on a macro tree of their own and clock them apart from the
+registers that read and write them.
+
+After the tree the port budgets count from the registers' mean clock arrival,
+and setup and hold are repaired at SS and FF together. Each stage keeps a
+setup margin for what the next one takes away:
+
+===============  ========  ==================================================
+stage            margin    reason
+===============  ========  ==================================================
+placement        40 ps     ideal clocks, placement parasitics
+clock tree       40 ps     global routing took about 120 ps from the worst
+                           paths of the trial run
+global route     10 ps     detailed routing and extraction
+routed ECO       5 ps      extracted parasitics, touched nets re-routed
+===============  ========  ==================================================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, under the M8 and M9
+mesh. Global routing keeps a quarter of each layer's tracks for the detailed
+router. ASAP7 has no antenna rules, so antenna repair finds nothing to do.
+Fill goes into every row, decaps first. The last stage is an ECO on the routed
+database against its own OpenRCX extraction, which repairs the remaining setup
+and hold misses and re-routes only the nets it touched.
 
 Size
 ----

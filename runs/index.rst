@@ -3,8 +3,11 @@ Runs
 
 One row per run that decided something. Timing is at SS with the 5% OCV
 derates and 28 ps of setup uncertainty, on ideal clocks with placement
-parasitics. Overflow is the global placer's count of overflowed routing tiles.
-DRC is blank until a layout is routed. Area is standard cells over macros.
+parasitics, except for ``route-1``, whose figures are sign-off's on the routed
+block with extracted parasitics (hold at the worst corner). Overflow is the
+global placer's count of overflowed routing tiles, or for ``route-1`` the
+global router's. DRC is the router's markers. Area is standard cells over
+macros.
 
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 run                commit     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow        DRC    area (um2)                record
@@ -15,6 +18,7 @@ first-placement    762a32f    placement       +17.7     0         +12.3      401
 ci-placement-64    69d0367    placement       +17.7     0         +12.3      401 (0.31%)     n/a    11,533 / 12,353           placement-32
 ci-placement-32    ec0f8ee    placement       +27.5     0         +12.4      328 (0.26%)     n/a    10,666 / 12,353           placement-32
 ci-final-32        fdd4b23    placement       +28.6     0         +12.4      410 (0.32%)     n/a    10,629 / 12,353           placement-32
+route-1            32db69e    sign-off        -22.5     -68.4     -14.6 FF   0 (route)       1      11,123 / 12,353           route-1
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
 Synthesis timing has no wires (``flow/synth_timing.tcl``). The

@@ -9,38 +9,50 @@ floor, and returns clean samples through an inverse transform and overlap-add.
 It is one flat ASAP7 block with 13 SRAM macros, clocked at 941 ps (1.0625 GHz)
 at the slow corner.
 
-![placement density](runs/placement.png)
+![routed layout, signal and clock wires](runs/layout.png)
 
-**Status: not signed off.** The full-size design passes its testbench, coverage
-and mutant checks and is placed on its designed floorplan with positive setup
-and hold slack on ideal clocks. The clock tree, routing, GDS and the whole
-sign-off run are the next work. Every open item stands in `signoff/pending`.
-The block is one flat level, so no timing across levels applies.
+**Status: not signed off.** The full-size block is placed, clock-tree built,
+routed, filled and streamed to GDS, and a whole `signoff run` has been made on
+it in modes `func` and `shift` at SS, TT and FF (run route-1, record
+`runs/route-1.rst`). Its last line is SIGNOFF FAIL, because it read a pending
+list with rows for items that now pass. Every item that failed has a row in
+`signoff/pending` as committed, with its figure, but the run has not been
+repeated with that list. The block is one flat level, so no timing across
+levels applies.
+
+RTL freeze is declared at commit fdd4b23: `rtl/` has not changed since, and
+later RTL changes need a reason from a report, a review or a failing test. The
+outline that 56% starting utilization gives is fixed with it:
+
+| | width | height | area | aspect |
+| --- | --- | --- | --- | --- |
+| die | 218.106 um | 188.730 um | 41,163 um2 (die_area_um2) | 1.16 |
+| core | 213.786 um | 184.410 um | 39,424 um2 | 1.16 |
 
 ## Targets
 
-Figures name the run in `runs/index.rst` that gave them. "Placement" timing is
-at SS with 5% OCV derates and 28 ps of setup uncertainty, on ideal clocks and
-placement parasitics, so it is not a sign-off figure.
+Figures name the run in `runs/index.rst` that gave them. Sign-off figures are
+from extracted parasitics at the named corner.
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| clock period | 941 ps | placement setup WNS +28.6 ps, TNS 0 | ci-final-32, fdd4b23 |
-| setup and hold at SS with OCV, hold at FF | met | placement hold +12.4 ps at SS; FF and sign-off not run | ci-final-32, fdd4b23 |
-| SLVT share | at most 28% of cells | 1.0% (placement) | ci-final-32, fdd4b23 |
-| starting utilization | 56% | 56.0% | ci-final-32, fdd4b23 |
-| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | ci-final-32, fdd4b23 |
-| signal layers | M1 to M7 | flow restricted to M2 to M7, not routed yet | |
-| static IR drop | 2% per rail | not run by sign-off; own estimate 3.9% before the clock tree at FRAME_LEN 64 | first-placement, 762a32f |
-| latency, last input to first output | at most 640 cycles | 442 (`bench_latency_cycles`) | ci-final-32, fdd4b23 |
-| throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | ci-final-32, fdd4b23 |
+| clock period, setup at SS with OCV | 941 ps, met | WNS -22.5 ps on 6 endpoints (`out_ready` to `u_ola.adv`) | route-1, 32db69e |
+| hold at every corner | met | FF -14.6 ps on 55 endpoints, TT -2.2 ps on 4, SS met | route-1, 32db69e |
+| SLVT share | at most 28% of cells | 0.81% (708 of 87,278) | route-1, 32db69e |
+| starting utilization | 56% | 55.93% | route-1, 32db69e |
+| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | route-1, 32db69e |
+| signal layers | M1 to M7 | M2 to M7 | route-1, 32db69e |
+| static IR drop | 2% per rail | VDD 2.22%, VSS 3.20% at the bumps of the integration notes | route-1, 32db69e |
+| latency, last input to first output | at most 640 cycles | 442 (`bench_latency_cycles`) | route-1, 32db69e |
+| throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | route-1, 32db69e |
 | technology set-up by script | library subset, cell lists, layer RC | `make tech` builds them | |
-| estimated against OpenRCX R and C | within 5% | not run, no routed block | |
-| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | not run, no routed block | |
-| stage setup margins | written, held at sign-off | placement 40 ps written; clock tree and global route not yet | |
-| size | about 50,000 placed cells | 87,040 placed cells (81,797 synthesized at 95ea2d9) | ci-final-32, fdd4b23 |
-| testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | ci-final-32, fdd4b23 |
-| coverage | 90% of lines and branches | 98.5% lines, 96.6% branches | ci-final-32, fdd4b23 |
+| estimated against OpenRCX R and C | within 5% | up to +54.3% (M2 R) | route-1, 32db69e |
+| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 8.5% within 15 ps, mean offset -26.9 ps | route-1, 32db69e |
+| stage setup margins | written, held at sign-off | 40, 40 and 10 ps; 6 endpoints that met the tree margin fail | route-1, 32db69e |
+| clock skew (own) | 10% of the period | clk 136.1 ps at SS, 95.8 ps at FF | route-1, 32db69e |
+| size | about 50,000 placed cells | 87,278 cells routed | route-1, 32db69e |
+| testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | e0ed04a |
+| coverage | 90% of lines and branches | 98.5% lines, 96.6% branches | e0ed04a |
 
 The block is about 1.7 times its planned size. `FRAME_LEN` is 32, the legal
 value nearest the plan (run record `runs/frame-len-32.rst`).
@@ -61,9 +73,11 @@ check of the committed test cases and a four-state Icarus run in which no
 output may be unknown after reset (`scripts/four_state.sh`), then `signoff run --only
 lock,design,bench,mutants,coverage` beside the flow through placement
 (`make place`), then the placed-design gate (`flow/check_place.tcl`),
-`signoff run --early` on the placed database and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). From an empty build folder it takes about
-26 minutes. The last line counts the steps that passed and failed.
+`signoff run --early` on the placed database, the floorplan and scan check
+(`scripts/check_floorplan.tcl`) and the scan shift simulation of the placed
+netlist (`scripts/scan_shift.py`). The last line counts the steps that passed
+and failed. The routing stages and the whole sign-off run outside CI, in
+`make signoff`.
 
 ## Build
 
@@ -76,7 +90,11 @@ lock,design,bench,mutants,coverage` beside the flow through placement
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make cases` / `make model-figures` | test cases and measured figures from the reference model |
 | `make four-state` | the four-state reset check in Icarus |
-| `make signoff` | stops after placement until the later stages exist |
+| `make cts` | clock tree with repair at SS and FF |
+| `make route` | global and detailed routing, fill, final database, DEF and netlist |
+| `make gds` | GDS streamed from the final DEF, and the layout picture |
+| `make eco` | the routed ECO against OpenRCX (`flow/eco.tcl`), not yet part of the signed-off flow |
+| `make signoff` | everything above, then `scripts/signoff_run.sh`: the whole `signoff run`, the scan shift simulation, the own checks in `scripts/own/` and the clock tree measurement at SS and FF |
 
 Each stage keeps a hash of its inputs' content and reruns only when it changes.
 
@@ -86,19 +104,24 @@ Each stage keeps a hash of its inputs' content and reruns only when it changes.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top `bojnurd_ims` |
 | `sim/` | the project's models of the two register-file macros |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the bit-accurate reference model, case generator and figures |
-| `tests/cases/` | test cases written by the model, and the floorplan check's faulty case |
+| `tests/cases/` | test cases written by the model, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | technology set-up, synthesis and one OpenROAD script per stage |
-| `scripts/` | the floorplan and scan check, and the check runner |
+| `scripts/` | the floorplan check, scan shift simulation, clock tree measurement, check runners, and the own sign-off checks in `scripts/own/` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, reports and the placement picture |
 
 ## Open
 
-The clock tree, routing, GDS, hand-off views and the whole sign-off run are
-not written yet, and neither are the scan shift simulation and the
-correlation scripts. The design is about 1.7 times the
-planned cell count. See `signoff/pending` for each item with its figure.
+Every failing item of run route-1 stands in `signoff/pending` with its figure.
+In short: six setup endpoints on the `out_ready` path (-22.5 ps) and 55 hold
+endpoints at FF (-14.6 ps), port skew and clock pin slew on the longest
+leaves, 79 slew misses, static drop of 2.2% and 3.2% at the forward FFT's
+register file, and one router marker where the 256x32 stands flush on a bank
+macro. The ECO stage that repairs the timing items against OpenRCX has run
+once but has had no sign-off run. The flow's layer RC, taken from the kit, is
+up to 54% off OpenRCX on M2, so the estimates are pessimistic by about 27 ps.
+The design is about 1.7 times the planned cell count.
