@@ -140,19 +140,8 @@ detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -ve
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # Fill and the final views
-# The database and the DEF are written ahead of any extraction.
 filler_placement $::tech_cells(filler)
 check_placement -verbose
 global_connect
-write_db $pnr_dir/eco.odb
-write_def $pnr_dir/eco.def
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
-        || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $pnr_dir/eco.v
+source flow/write_views.tcl
+write_views $pnr_dir/eco

@@ -17,17 +17,5 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# The database and the DEF are written ahead of any extraction, which
-# would drop the router's patches.
-write_db $pnr_dir/final.odb
-write_def $pnr_dir/final.def
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
-        || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $pnr_dir/final.v
+source flow/write_views.tcl
+write_views $pnr_dir/final
