@@ -45,10 +45,13 @@ Sign-off
 ``signoff run`` with every check took 48 minutes at ``-j 6``. Its figures:
 ``power_mw`` 116.77 (TT, workload run), ``wire_length_um`` 456,240,
 ``cell_area_um2`` 11,123, ``timed_endpoints`` 41,144, ``synth_cells`` 81,769.
-The run read the pending list as it stood before it, so its last line reads
-FAIL: sixteen checks failed only on rows for items that now pass. Those rows
-are gone, and every item that failed has a row, but the run has not been
-repeated with the new list.
+The first run read the pending list as it stood before it, so its last line
+read FAIL: sixteen checks failed only on rows for items that now pass. Those
+rows are gone. The run was repeated on the same database with the new list
+and ``--record`` (``build/signoff_route1``), with the same figures, and passed 22 checks
+with rtl, routing, ir, slack, clocks and electrical open. Its record check
+failed only on the pending row for the record, which the run made stale by
+writing ``runs/signoff.csv``. That row is removed.
 
 ===========  ======================================================================
 check        result
@@ -68,7 +71,7 @@ ir           VDD 2.22%, VSS 3.20% (limit 2%), both at the forward FFT's 32x46
 routing      one M4 spacing marker, the 256x32 on the bank macro (above)
 rtl          1,567 of 9,100 registers differ, through 610 RTL and 492 netlist
              registers without a partner (synthesis merged or renamed them)
-record       no ``runs/signoff.csv`` yet (run without ``--record``)
+record       no ``runs/signoff.csv`` in the first run; written by the repeat
 ===========  ======================================================================
 
 The setup misses are the ``out_ready`` path into the overlap-add's advance
@@ -139,6 +142,5 @@ Not run or not checked
 
 - The ECO stage has not completed a run, so every figure above is that of the
   database before it.
-- ``runs/signoff.csv`` is not written: the run was made without ``--record``.
 - The floorplan fix for the 256x32 and the CTS leaf fix have not been through
   a full rebuild.

@@ -14,11 +14,12 @@ at the slow corner.
 **Status: not signed off.** The full-size block is placed, clock-tree built,
 routed, filled and streamed to GDS, and a whole `signoff run` has been made on
 it in modes `func` and `shift` at SS, TT and FF (run route-1, record
-`runs/route-1.rst`). Its last line is SIGNOFF FAIL, because it read a pending
-list with rows for items that now pass. Every item that failed has a row in
-`signoff/pending` as committed, with its figure, but the run has not been
-repeated with that list. The block is one flat level, so no timing across
-levels applies.
+`runs/route-1.rst`). Its repeat with `--record` passed 22 checks and left rtl,
+routing, ir, slack, clocks and electrical open, each with a row and its figure
+in `signoff/pending`. Its last line was SIGNOFF FAIL only because of the
+pending row for the record itself, which the run made stale by writing
+`runs/signoff.csv`. That row is removed, and the run has not been repeated
+since. The block is one flat level, so no timing across levels applies.
 
 RTL freeze is declared at commit fdd4b23: `rtl/` has not changed since, and
 later RTL changes need a reason from a report, a review or a failing test. The
