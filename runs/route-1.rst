@@ -48,7 +48,8 @@ Sign-off
 The first run read the pending list as it stood before it, so its last line
 read FAIL: sixteen checks failed only on rows for items that now pass. Those
 rows are gone. The run was repeated on the same database with the new list
-and ``--record`` (``build/signoff_route1``), with the same figures, and passed 22 checks
+and ``--record`` (``build/signoff_route1``), with the same timing, power and
+drop figures (the rtl counts differ, see the pending list), and passed 22 checks
 with rtl, routing, ir, slack, clocks and electrical open. Its record check
 failed only on the pending row for the record, which the run made stale by
 writing ``runs/signoff.csv``. That row is removed.
