@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 source constraints/block.sdc
 
+# fanout
+# Repair left the spectrum bank's select nets at up to 119 loads. Their routed wires came out up
+# to 96 ps slower than the global-route estimate, with the same capacitance but far more
+# resistance to the last loads, so repair splits every net above 32 loads.
+set_max_fanout 32 [current_design]
+
 # test enables
 # They change only between shift and capture, with the clocks stopped or at the 10 ns shift period,
 # and sign-off holds them constant in both of its modes. Their trees are bounded to half the shift

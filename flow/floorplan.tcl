@@ -9,6 +9,12 @@ read_verilog $netlist
 link_design bojnurd_ims
 source $tech_dir/design_settings.tcl
 
+# Synthesis buffers
+# ABC buffered against its own load model. Placement repair buffers every
+# net again on the placed wires, so the netlist enters the floorplan without
+# them (3,616 buffers, 273 um2), as in the stock flow.
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -3,6 +3,7 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 read_db $pnr_dir/cts.odb
 source flow/read_tech.tcl
+source $tech_dir/layer_rc_global.tcl
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -21,10 +22,12 @@ write_db $pnr_dir/grt_first.odb
 
 # Repair against the routes
 # The global-route margin covers what extraction adds over the estimate.
+# The estimate's scaled layer RC took out a 10 ps bias that had served as
+# margin, so the margin holds it now (20 ps, 10 before).
 # Legalizing the repair's new cells and routing their nets again took back
 # what the first round won (+10 ps to -53 ps in the trial run), so a second
 # round repairs against the new routes and legalizes again.
-set setup_margin 10
+set setup_margin 20
 set hold_margin 5
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing

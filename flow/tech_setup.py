@@ -10,6 +10,14 @@ from pathlib import Path
 
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 FITTED = Path(__file__).resolve().parent / "layer_rc_fit.tsv"
+
+# The global router's wires run longer than the routed ones (630.2 mm against 489.4 mm in run
+# release-1.0), and with the fitted RC its estimate put the 1,000 worst endpoints 9.6 ps below
+# sign-off on average. Scaling R and C of the signal layers by 0.932 in that estimate alone took
+# the mean offset to +0.6 ps on the same run's databases. The length ratio itself (0.777) overshot
+# to +23.1 ps, because part of the extra length lies on pin stubs that add little delay.
+GLOBAL_ROUTE_FACTOR = 0.932
+GLOBAL_ROUTE_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 CORNERS = ("SS", "TT", "FF")
 FAMILIES = ("AO_{vt}_{corner}_nldm_211120.lib.gz", "INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
@@ -187,6 +195,13 @@ def layer_rc(out_dir):
               "set_wire_rc -clock -layer M5"]
     path = out_dir / "layer_rc.tcl"
     path.write_text("\n".join(lines) + "\n")
+
+    # Global-route estimate
+    scaled = [f"# Signal layers for the global-route estimate: layer_rc.tcl times {GLOBAL_ROUTE_FACTOR}",
+              "# (flow/tech_setup.py). Source it after layer_rc.tcl in sessions that time global routes."]
+    scaled += [f"set_layer_rc -layer {layer} -resistance {layers[layer][0] * GLOBAL_ROUTE_FACTOR:.5E} "
+               f"-capacitance {layers[layer][1] * GLOBAL_ROUTE_FACTOR:.5E}" for layer in GLOBAL_ROUTE_LAYERS]
+    (out_dir / "layer_rc_global.tcl").write_text("\n".join(scaled) + "\n")
     (out_dir / "design_settings.tcl").write_text(
         f"source {path}\nset_dont_use [get_lib_cells {{{' '.join(DONT_USE_PATTERNS)}}}]\n")
     return path

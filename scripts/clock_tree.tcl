@@ -17,7 +17,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   # ESTIMATE=global_routing times a globally routed database on its routes
-  estimate_parasitics -[expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "placement"}]
+  set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "placement"}]
+  if {$estimate eq "global_routing"} {
+    source $tech_dir/layer_rc_global.tcl
+  }
+  estimate_parasitics -$estimate
 }
 
 # Sinks by clock

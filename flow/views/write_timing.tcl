@@ -26,6 +26,9 @@ if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
 
 read_db $::env(ODB)
 source flow/read_tech.tcl
+if {$parasitics eq "global_routing"} {
+  source $tech_dir/layer_rc_global.tcl
+}
 source flow/views/port_slack.tcl
 
 # Parasitics

@@ -22,6 +22,9 @@ if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
 
 read_db $odb
 source flow/read_tech.tcl
+if {$parasitics eq "global_routing"} {
+  source $tech_dir/layer_rc_global.tcl
+}
 
 # Parasitics
 # A flat netlist may have slashes in its names, so a SPEF that does gets another divider, as sign-off does.
