@@ -398,6 +398,12 @@ die     218.106 um  188.730 um  41,163 um2   1.16
 core    213.786 um  184.410 um  39,424 um2   1.16
 ======  ==========  ==========  ===========  ======
 
+The netlist enters the floorplan without the buffers that ABC put in for its
+own load model (``remove_buffers``), since placement repair buffers every net
+again on placed wires. The post-freeze netlist then fills 56.45% of the
+frozen core (9,903.5 um2 of cells, run closure-3). With those buffers left
+in, as up to run release-1.0, it filled 57.15%.
+
 Above the bank the data flow runs west to east. The framer with its two
 128x64 macros (a facing pair) and the forward FFT with its 32x46 sit in the
 west, near the input pins. The 256x32 floor memory stands over the gap

@@ -136,10 +136,44 @@ routes from gcell to gcell, counts about 29% more wire than the router lays.
 Since the per-layer R and C match OpenRCX per routed micron (within 3.4%),
 the pessimism comes from that length, not from the layer values; the
 Steiner estimate, which counts less wire than the router lays, is optimistic
-instead. Neither the bank reads nor the length excess has been corrected in
-the flow: a correction of the length in the estimate, or a fanout limit on
-the bank select nets (381 signal nets carry over 32 loads in ``grt.odb``, up
-to 119), would each need a new placement and route to judge.
+instead.
+
+The bank reads were traced on one of them (``rdb_data[28]``, from the
+select register ``b_bank[1]``). Every stage agrees within a few picoseconds
+except the last buffer's net, a BUFx10 driving 113 loads: 83.0 fF in the
+estimate against 82.4 fF extracted, but 67 ps of wire delay and 223 ps of
+slew at the far load against 113 ps and 346 ps. The capacitance is right and
+the resistance to the far loads is not, which a gcell-level tree of a net
+that size cannot show. Run release-1.0 had 381 signal nets over 32 loads in
+``grt.odb``, up to 119.
+
+Two changes answer these causes in the flow from run closure-3 on:
+
+- The flow's SDC (``constraints/flow.sdc``, not sign-off's) limits fanout to
+  32, so repair splits the select nets and every other net above 32 loads
+  into smaller trees, whose far loads are closer to their drivers.
+- The global-route estimate scales the R and C of M2 to M7 by 0.932
+  (``build/tech/layer_rc_global.tcl``, written by ``flow/tech_setup.py``),
+  which every session that times global routes sources. The factor was
+  chosen on release-1.0's tables, so it was tuned on that run and is judged
+  on the next. Timed again with it, release-1.0's ``grt.odb`` against its
+  final block gave:
+
+  =============================  ===========  ===========  ========
+  estimate on ``grt.odb``        within 15 ps mean offset  spread
+  =============================  ===========  ===========  ========
+  fitted RC (as used)            67.0%        -9.6 ps      12.9 ps
+  fitted RC times 0.777          36.1%        +23.1 ps     18.9 ps
+  fitted RC times 0.932          71.5%        +0.6 ps      14.2 ps
+  =============================  ===========  ===========  ========
+
+  The length ratio of the two routers (489.4 / 630.2 = 0.777) overshoots,
+  so much of the excess length must lie where it adds little delay. Where
+  exactly was not measured. Even with the mean at zero the spread of 12 ps on the
+  endpoints other than the bank reads leaves the share near 72%, so a
+  factor alone cannot reach 95%. The 10 ps of bias that the estimate used to
+  carry served as margin, so the global-route setup margin rises from 10 to
+  20 ps.
 
 Stage margins
 -------------
@@ -186,5 +220,19 @@ before routing or margins per path group, and neither has been tried. The
 stage margin check judges the outcome at sign-off. On run release-1.0 it passed: of the
 30,658 endpoints at or above the clock tree's 40 ps margin after the tree,
 none fails at sign-off (two endpoints were under it, the worst at +38.0 ps,
-and the final worst slack is +7.1 ps). ``flow/derive_margins.py`` has not
-been run on release-1.0, so the stage losses above are route-2's.
+and the final worst slack is +7.1 ps).
+
+``flow/derive_margins.py`` was then run on release-1.0's own databases
+(``--run release-1.0``, routed.odb with OpenRCX) with the RC that run used:
+
+===============  ========  ========  ========  ========
+stage            mean      p99       largest   margin
+===============  ========  ========  ========  ========
+placement        +30.5 ps  +187 ps   +223 ps   225 ps
+clock tree       +29.5 ps  +172 ps   +219 ps   220 ps
+global route     -5.1 ps   +79 ps    +96 ps    100 ps
+===============  ========  ========  ========  ========
+
+The largest losses are again the bank read data. Run closure-3 holds the
+select nets to 32 loads (see the section on the estimate's error), and its losses are measured the
+same way to see whether the rule's margins come down to usable values.
