@@ -146,11 +146,19 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # again, and the router runs once more; at most three times. Any other stop ends the stage.
 set route_options [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-for {set attempt 0} {[catch {detailed_route {*}$route_options} message]} {incr attempt} {
+for {set attempt 0} {1} {incr attempt} {
+  # The caught message is only the code (DRT-1231), so the router's log lines are kept to read the pin from.
+  utl::teeStringBegin
+  set stopped [catch {detailed_route {*}$route_options} message]
+  set route_log [utl::teeStringEnd]
+  if {!$stopped} {
+    break
+  }
   puts "eco: detailed_route stopped: $message"
-  # The message names the pin as "No access point for CELL/PIN (MASTER)" or, in older releases,
+  # The log names the pin as "No access point for CELL/PIN (MASTER)" or, in older releases,
   # "Pin CELL/PIN does not have access point".
-  if {$attempt >= 3 || ![regexp {(?:No access point for|Pin) (\S+)/([^/\s(]+?)(?: \(| does not)} $message \
+  set error_line [lindex [regexp -inline -line {^\[ERROR DRT-1231\].*$} $route_log] 0]
+  if {$attempt >= 3 || ![regexp {(?:No access point for|Pin) (\S+)/([^/\s(]+?)(?: \(| does not)} $error_line \
       -> inst_name pin_name]} {
     error "eco: detailed_route failed: $message"
   }
