@@ -15,7 +15,7 @@ FITTED = Path(__file__).resolve().parent / "layer_rc_fit.tsv"
 # release-1.0), and with the fitted RC its estimate put the 1,000 worst endpoints 9.6 ps below
 # sign-off on average. Scaling R and C of the signal layers by 0.932 in that estimate alone took
 # the mean offset to +0.6 ps on the same run's databases. The length ratio itself (0.777) overshot
-# to +23.1 ps, because part of the extra length lies on pin stubs that add little delay.
+# to +23.1 ps.
 GLOBAL_ROUTE_FACTOR = 0.932
 GLOBAL_ROUTE_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
