@@ -175,6 +175,22 @@ Two changes answer these causes in the flow from run closure-3 on:
   carry served as margin, so the global-route setup margin rises from 10 to
   20 ps.
 
+Run closure-3 built both changes. Timed the same way with one netlist, its
+estimate read 62.8% within 15 ps (release-1.0: 63.2%), mean offset -2.0 ps,
+spread 21.4 ps. The 69 bank read endpoints among the worst 1,000 are still
+up to 97 ps optimistic, and the other 931 moved from -9.5 to -6.7 ps with
+the same 12 ps spread. The fanout limit split the select nets, but the
+estimate's capacitance stays 25 to 55% under OpenRCX along the whole bank
+read path: on ``rda_data[14]`` the split select tree loses 43 ps and the
+one-load net behind the first AND-OR stage of the multiplexer (an AO21x1,
+16.0 fF against 10.3 fF) another 45 ps (``runs/closure-3.rst``). So the
+bank reads fail the estimate through their wires' capacitance per micron,
+not through fanout. The fitted C is a mean over every net; that these wires
+take more because they run beside the bank's read buses is an inference
+that has not been measured net by net. The fixes that follow from it, a
+drive strength above x1 on the multiplexer's long nets or a capacitance
+per micron fitted for that region, have not been built.
+
 Stage margins
 -------------
 
@@ -213,7 +229,8 @@ AND-OR stages (x1 drive) meet long routed wires (18 fF and 288 ps of slew on
 the worst in route-2). Elsewhere the mean loss at global route is -3 ps. A
 uniform margin sized to that structure (245, 235 and 115 ps) would make every
 stage repair 1,000 unrelated paths against a loss they do not have, so the
-flow keeps 40, 40 and 10 ps, and the ECO on the extracted block closes what
+flow kept 40, 40 and 10 ps up to release-1.0 (20 ps at global route from
+closure-3), and the ECO on the extracted block closes what
 the bank reads lose. The derivation rule stays the largest loss rounded up to
 5 ps; adopting it needs either the bank reads timed with their routed load
 before routing or margins per path group, and neither has been tried. The
@@ -234,5 +251,16 @@ global route     -5.1 ps   +79 ps    +96 ps    100 ps
 ===============  ========  ========  ========  ========
 
 The largest losses are again the bank read data. Run closure-3 holds the
-select nets to 32 loads (see the section on the estimate's error), and its losses are measured the
-same way to see whether the rule's margins come down to usable values.
+select nets to 32 loads (see the section on the estimate's error), and its
+losses, measured the same way on its routed block, barely moved:
+
+===============  ========  ========  ========  ========
+stage            mean      p99       largest   margin
+===============  ========  ========  ========  ========
+placement        +30.8 ps  +188 ps   +217 ps   220 ps
+clock tree       +21.3 ps  +163 ps   +191 ps   195 ps
+global route     -2.0 ps   +89 ps    +97 ps    100 ps
+===============  ========  ========  ========  ========
+
+The flow therefore keeps 40, 40 and 20 ps, for the reason given above.
+Closure-3 did not reach the stage margin check (its ECO stopped).

@@ -10,7 +10,9 @@ stages), and ``base-quick``,
 whose figures are the flow's own at the end of global route (global-route
 parasitics, SS and FF in one session), and ``release-attempt-1``, whose figures are
 the ECO's own session on the routed block before repair (OpenRCX parasitics,
-SS and FF in one session); that run was lost in its ECO. Base-quick's DRC count is the router's
+SS and FF in one session); that run was lost in its ECO. Closure-3's figures
+are of the same kind (its ECO stopped in the router), and its area is that
+of ``routed.odb`` with the taps (release-1.0's counted the same way: 11,860). Base-quick's DRC count is the router's
 after two iterations, run only to have wires to fit the layer RC to. Overflow
 is the global placer's count of overflowed routing tiles, or for the routed
 runs the global router's. DRC is the router's markers. Area is standard cells
@@ -30,6 +32,7 @@ base-quick         4bab9d5    global route    -35.2     -92.4     -16.0      0 (
 route-2            4052b2d    sign-off        +7.0      0         +4.6 FF    0 (route)       0      11,698 / 12,353           route-2
 release-attempt-1  e2386b2    ECO, routing    -33.0     -109.6    +2.2       0 (route)       0      n/a                       release-attempt-1
 release-1.0        fc2aa59    sign-off        +7.1      0         +4.7 FF    0 (route)       0      11,702 / 12,353           release-1.0
+closure-3          dff64a0    ECO, routing    -42.0     -216.5    -9.2       0 (route)       0      11,942 / 12,353           closure-3
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
 Synthesis timing has no wires (``flow/synth_timing.tcl``). The

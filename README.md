@@ -27,6 +27,15 @@ run, so both runs were made by hand as separate commands in the same folder. Two
 in `signoff/pending` (see Open). The block is one flat level, so no timing
 across levels applies.
 
+Run closure-3 (`runs/closure-3.rst`) rebuilt the block from an empty folder
+at dff64a0 with three flow changes: the netlist enters the floorplan without
+ABC's buffers, the flow's SDC limits fanout to 32, and the global-route
+estimate scales its layer RC by 0.932. It routed with no violation, but its
+ECO stopped in the router on a pin without an access point (DRT-1231), and
+the retry meant for that stop did not run (mended in 3901408). It has not
+been signed off, so release-1.0 remains the signed-off block and the figures
+below are release-1.0's unless they name closure-3.
+
 RTL freeze was declared at commit fdd4b23, with the outline that 56% starting
 utilization gave then. The RTL has changed since only in one batch (setup
 path from `out_ready`, power-on and `rst_n` handling of the configuration,
@@ -49,7 +58,7 @@ from extracted parasitics at the named corner.
 | clock period, setup at SS with OCV | 941 ps, met | met, WNS +7.1 ps | release-1.0, fc2aa59 |
 | hold at every corner | met | met, worst +4.7 ps (FF) | release-1.0, fc2aa59 |
 | SLVT share | at most 28% of cells | 1.59% (1,452 of 91,251) | release-1.0, fc2aa59 |
-| starting utilization | 56% at RTL freeze | 55.93% at freeze; 57.15% of the frozen core with the present netlist (own check fails, listed) | route-1, 32db69e; release-1.0, fc2aa59 |
+| starting utilization | 56% at RTL freeze | 55.93% at freeze; 57.15% of the frozen core in release-1.0; 56.45% with the present flow (own check passes on closure-3's databases) | route-1, 32db69e; release-1.0, fc2aa59; closure-3, dff64a0 |
 | outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | release-1.0, fc2aa59 |
 | signal layers | M1 to M7 | M2 to M7 | release-1.0, fc2aa59 |
 | static IR drop | 2% per rail | VDD 0.98%, VSS 1.61% at the bumps of the integration notes | release-1.0, fc2aa59 |
@@ -57,7 +66,7 @@ from extracted parasitics at the named corner.
 | throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | bench, 9f61cfe |
 | technology set-up by script | library subset, cell lists, layer RC | `make tech` builds them, with the RC fitted by `flow/fit_layer_rc.py` | base-quick |
 | estimated against OpenRCX R and C | within 5% | R within 0.1%, C within 3.5% (M4) on the routed block | release-1.0, fc2aa59 |
-| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 67.0% within 15 ps, mean offset -9.6 ps (fails; global-route estimate about 10 ps pessimistic elsewhere, bank reads up to 96 ps optimistic) | release-1.0, fc2aa59 |
+| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 67.0% within 15 ps, mean offset -9.6 ps (fails, listed after three attempts; bank reads up to 97 ps optimistic, 12 ps spread elsewhere); closure-3 62.8% with one netlist | release-1.0, fc2aa59; closure-3, dff64a0 |
 | stage setup margins | written, held at sign-off | 40, 40 and 10 ps, held: no endpoint that met the tree margin fails at sign-off | release-1.0, fc2aa59 |
 | clock skew (own) | 10% of the period | clk 50.6 ps at SS, 43.6 ps at FF, routed | release-1.0, fc2aa59 |
 | size | about 50,000 placed cells | 91,251 cells routed (without fill) | release-1.0, fc2aa59 |
@@ -86,8 +95,8 @@ lock,design,bench,mutants,coverage` beside the flow through placement
 (`flow/check_place.tcl`), `signoff run --early` on the placed database, the
 floorplan and scan check (`scripts/check_floorplan.tcl`) and its fault case,
 and the scan shift simulation of the placed netlist (`scripts/scan_shift.py`).
-The last line counts the steps that passed and failed. CI of 453b878 on a
-fresh clone with an empty HOME passed all 10 steps in 24m30s (see Open). The routing stages and the whole sign-off run outside CI, in
+The last line counts the steps that passed and failed. CI of dff64a0 on a
+fresh clone with an empty HOME passed all 10 steps in 23m55s (see Open). The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
@@ -133,32 +142,35 @@ Each stage keeps a hash of its inputs' content and reruns only when it changes.
 
 ## Open
 
-`signoff/pending` lists what the project's own checks leave open after run
-release-1.0, each with its figure and cause; none of them is a check of the
-`signoff` command, which passed every check:
+`signoff/pending` lists what the project's own checks leave open, each with
+its figure and cause; none of them is a check of the `signoff` command, which
+passed every check on release-1.0:
 
-- **outline** (own): 57.15% starting utilization in the frozen outline
-  against 56 +/- 1, since the post-freeze RTL batch grew the netlist by about
-  60 um2 more than the band allows; the die area goal (at most 41,164 um2)
-  allows no more rows. No attempt to shrink the netlist has been built.
 - **slack_correlation** (own): 67.0% of the 1,000 worst endpoints within 15 ps
-  (95% needed), against 54.2% in route-2. Timed with one netlist (global-route
-  estimate of `grt.odb` against the extraction of `routed.odb`), 63.2% are
-  within 15 ps: the global router lays about 29% more wire than the detailed
-  router (630.2 against 489.4 mm), so the estimate is about 10 ps pessimistic
-  on most paths, and it is up to 96 ps optimistic on the spectrum store's bank
-  read data (`doc/technology.rst`). Neither cause has been corrected in the
-  flow.
+  on release-1.0 (95% needed), after three attempts: the fitted layer RC
+  (route-1 8.5%, route-2 54.2%), a factor of 0.932 on the global-route
+  estimate's layer RC and a fanout limit of 32 (run closure-3: 62.8% with one
+  netlist against release-1.0's 63.2%). The spectrum store's bank read data
+  stay up to 97 ps optimistic, since the estimate's capacitance is 25 to 55%
+  under OpenRCX along their path, and the other endpoints keep a spread of
+  12 ps (`doc/technology.rst`). A stronger driver on the bank multiplexer's
+  long nets, or a capacitance fitted for that region, has not been built.
 - **placed_cells** (own): 91,251 cells against about 50,000 planned.
 
+The outline check passes with the present flow (56.45% on closure-3's
+floorplan, `scripts/own/outline.tcl` against its routed block), but not on the
+signed-off release-1.0 block (57.15%), which still holds ABC's buffers.
+Closure-3 did not reach sign-off (its ECO router stopped on DRT-1231, and the
+retry for that stop is mended but has not yet run on a real stop).
+
 The stage margin check passes, but the margins are not the derived ones: the
-measured stage losses (244, 233 and 115 ps at most in route-2, all on the bank
-reads) exceed the 40, 40 and 10 ps that the flow keeps, and the ECO closes
-what routing takes. The testbench leaves three control mutants that change no
-port or macro pin, which RTL assertions catch only in hierarchical
-simulation. The ECO stage re-runs the detailed router over the whole block
-(85 minutes for 99 nets in release-1.0). CI of the release commit (a7881d8,
-tag v1.0) on a fresh clone with an empty HOME passed all 10 steps in 28m58s
-on an otherwise idle machine, and CI of 453b878 in 24m30s at low priority
-beside run release-1.0's clock tree and global route; both are over the
-20-minute aim, and the flow through placement took 26 of the 29 minutes.
+measured stage losses (223, 219 and 96 ps at most in release-1.0, 217, 191
+and 97 ps in closure-3, all on the bank reads) exceed the 40, 40 and 20 ps
+that the flow keeps, and the ECO closes what routing takes. The testbench
+leaves three control mutants that change no port or macro pin, which RTL
+assertions catch only in hierarchical simulation. The ECO stage re-runs the
+detailed router over the whole block (85 minutes for 99 nets in
+release-1.0). CI of dff64a0 on a fresh clone with an empty HOME passed all 10
+steps in 23m55s at low priority beside run closure-3's clock tree and global
+route (flow through placement 1,277 s); CI of the release commit (a7881d8)
+took 28m58s on an idle machine. Both are over the 20-minute aim.
