@@ -54,7 +54,8 @@ faster Vt (+5.20 ps), and hold repair inserted 84 buffers (+5.02 ps). The
 13 swaps kept their place and wires, 127 new or resized cells were
 legalized (at most 14.3 um), and 258 nets were routed again.
 
-The router then stopped 40 minutes in, at 40% of its second iteration
+The router then stopped an hour in (27 minutes for each of its first two
+iterations), at 40% of its second optimization iteration
 (1,306 and 558 violations after the first two):
 
 ::
@@ -121,7 +122,7 @@ Sign-off
 --------
 
 Not reached when this record was written. The restarted ECO meets the same
-stop about 40 minutes in, if the router repeats itself at 13 threads, and
+stop about an hour in, if the router repeats itself at 13 threads, and
 then routes again from the start with the wires around the register
 removed; with the Vt swap, fill, GDS and the 40-minute sign-off after it,
 the run needed more time than was left.
