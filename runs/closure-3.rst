@@ -121,11 +121,20 @@ global route     -2.0 ps   +89 ps    +97 ps    100 ps
 Sign-off
 --------
 
-Not reached when this record was written. The restarted ECO meets the same
-stop about an hour in, if the router repeats itself at 13 threads, and
-then routes again from the start with the wires around the register
-removed; with the Vt swap, fill, GDS and the 40-minute sign-off after it,
-the run needed more time than was left.
+Not reached when this record was written. The restarted ECO repeated the
+first exactly at 13 threads (1,306 and 558 violations) and stopped at the
+same pin at 18:32 UTC. The mended retry then ran for the first time on a
+real stop:
+
+::
+
+  eco: detailed_route stopped: DRT-1231
+  eco: attempt 2: wires of 186 nets of 140 cells around u_excise.g_entry\[2\].floor\[18\]/D removed
+
+and the router started again from the beginning. Whether that attempt
+routes clean was not known when this record was written; with the Vt swap,
+fill, GDS and the 40-minute sign-off after it, the run needed more time than
+was left.
 
 Figures measured on closure-3's own databases, by the project's scripts:
 

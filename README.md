@@ -161,7 +161,9 @@ The outline check passes with the present flow (56.45% on closure-3's
 floorplan, `scripts/own/outline.tcl` against its routed block), but not on the
 signed-off release-1.0 block (57.15%), which still holds ABC's buffers.
 Closure-3 did not reach sign-off (its ECO router stopped on DRT-1231, and the
-retry for that stop is mended but has not yet run on a real stop).
+retry for that stop is mended; rerun, the stage stopped at the same pin and
+the retry removed the wires of 186 nets around it and routed again, with no
+result yet when this was written).
 
 The stage margin check passes, but the margins are not the derived ones: the
 measured stage losses (223, 219 and 96 ps at most in release-1.0, 217, 191
