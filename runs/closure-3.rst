@@ -131,10 +131,16 @@ real stop:
   eco: detailed_route stopped: DRT-1231
   eco: attempt 2: wires of 186 nets of 140 cells around u_excise.g_entry\[2\].floor\[18\]/D removed
 
-and the router started again from the beginning. Whether that attempt
-routes clean was not known when this record was written; with the Vt swap,
-fill, GDS and the 40-minute sign-off after it, the run needed more time than
-was left.
+and the router started again from the beginning. Its first iteration ended
+at about 19:00 UTC with 19,375 violations, against 1,306 in the first attempt and
+18,998 in the block's own detailed route, so the second attempt is routing
+the whole block again, although only 186 nets lost their wires by the
+script. The stopped router apparently left the database without the other
+nets' wires as well; this was not examined. A retry therefore costs a full
+detailed route here (about two hours), and the ECO's repairs, made against
+the first routes, are then judged only by the Vt swap stage and sign-off.
+The session ended before this attempt could finish, so closure-3 has no
+ECO database and no sign-off.
 
 Figures measured on closure-3's own databases, by the project's scripts:
 

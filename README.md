@@ -162,8 +162,9 @@ floorplan, `scripts/own/outline.tcl` against its routed block), but not on the
 signed-off release-1.0 block (57.15%), which still holds ABC's buffers.
 Closure-3 did not reach sign-off (its ECO router stopped on DRT-1231, and the
 retry for that stop is mended; rerun, the stage stopped at the same pin and
-the retry removed the wires of 186 nets around it and routed again, with no
-result yet when this was written).
+the retry removed the wires of 186 nets around it and routed again, but its
+router started with 19,375 violations, as many as a full route, so a retry
+costs about two hours here; it had not finished when this was written).
 
 The stage margin check passes, but the margins are not the derived ones: the
 measured stage losses (223, 219 and 96 ps at most in release-1.0, 217, 191
