@@ -139,8 +139,10 @@ script. The stopped router apparently left the database without the other
 nets' wires as well; this was not examined. A retry therefore costs a full
 detailed route here (about two hours), and the ECO's repairs, made against
 the first routes, are then judged only by the Vt swap stage and sign-off.
-The session ended before this attempt could finish, so closure-3 has no
-ECO database and no sign-off.
+By 20:04 UTC that attempt had passed the point where the first one stopped:
+19,375, 2,609 and 1,582 violations after its first three iterations, with no
+second DRT-1231. The session ended before it could finish, so closure-3 has
+no ECO database and no sign-off.
 
 Figures measured on closure-3's own databases, by the project's scripts:
 
