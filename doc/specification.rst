@@ -525,8 +525,11 @@ stage            margin    reason
 placement        40 ps     ideal clocks, placement parasitics
 clock tree       40 ps     global routing took about 120 ps from the worst
                            paths of the trial run
-global route     10 ps     detailed routing and extraction
-routed ECO       5 ps      extracted parasitics, touched nets re-routed
+global route     20 ps     detailed routing and extraction; 10 ps of it for
+                           the estimate's bias against OpenRCX, measured on
+                           run release-1.0's tables
+routed ECO       5 ps      extracted parasitics, touched nets re-routed; hold
+                           keeps 10 ps there, for the routing fallback below
 ===============  ========  ==================================================
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, under the M8 and M9
@@ -540,12 +543,26 @@ one function and size differ only in their implant layers. New and resized
 cells are legalized with every other cell locked and one empty site on each
 side: in run release-attempt-1 (e2386b2) the router stopped on the D pin of an
 untouched register without an access point (DRT-1231) after the ECO's
-legalization, and a new cell abutting it is the likely cause, since the kit's
-M1 pins lie close to the cell edges (not confirmed, as that database was
-lost). Should the router still stop so, the wires of the nets of the named
-cell and of every cell within 2 um of it are removed and it runs again, at
-most three times; that run's retry removed the wires of every net within
-2 um of any changed cell (6,335 nets) and rerouted most of the block.
+legalization, and a new cell abutting it was taken for the cause, since the
+kit's M1 pins lie close to the cell edges (not confirmed, as that database was
+lost). Run closure-3 stopped so too, on the D pin of
+``u_excise.g_entry[2].floor[18]``, although no cell within 5 um across and 2 um up or down from that register
+moved or changed and none of its nets was touched (its legalized database,
+rebuilt by the same script, read so). In the router's source (OpenROAD's
+detailed router, the worker's net set-up), a worker in search and repair
+takes in the pins that a net's existing wires reach and stops when none of a
+pin's access points lies inside its routing region: a stop of the
+incremental route on untouched wires, not of the ECO's placement. A second
+route in the same session then starts from the router's state at the stop
+(19,375 violations after its first iteration in closure-3, against 1,306 in
+the first attempt). So the stage writes its legalized database with its
+global routes first, and where the incremental route stops on DRT-1231 a new
+session (``flow/eco_reroute.tcl``) removes the wires of every signal and clock
+net and routes the block again from its global routes, as the route stage
+does; ``ECO_ROUTE=full`` asks for that route at once. Every wire then
+changes after the repair, which is why the ECO keeps 10 ps of hold margin;
+setup is repaired again by threshold voltage swaps on the extraction of the
+ECO's block.
 
 Size
 ----

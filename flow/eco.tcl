@@ -2,6 +2,11 @@
 # and incremental routing of the touched nets. Fill follows in flow/fill.tcl.
 
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+# How the touched nets are routed: incremental (the default) or full (see the routing below)
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$route_mode ni {incremental full}} {
+  error "eco: ECO_ROUTE is $route_mode, not incremental or full"
+}
 read_db $pnr_dir/routed.odb
 source flow/net_names.tcl
 source flow/read_tech.tcl
@@ -62,9 +67,12 @@ set ::eco_before $before
 global_route -start_incremental
 
 # Repair against the extracted parasitics
-# The changed nets are estimated from their global routes until they are routed again.
+# The changed nets are estimated from their global routes until they are routed again. Hold keeps
+# 10 ps: should the routing fall back to a new route of every net (below), every wire changes after
+# this repair, and no later stage repairs hold (flow/vt_swap.tcl stops if its swaps break it). Setup
+# keeps 5 ps, since flow/vt_swap.tcl repairs setup again on the extraction of the ECO's block.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 10
@@ -140,68 +148,43 @@ puts "nets to route again: [dict size $touched]"
 eco_destroy_wires $touched
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
+# The legalized block with its global routes, from which the fallback below routes again
+write_db $pnr_dir/eco_placed.odb
+
 # Routing of the touched nets
-# Should the router still stop on a pin without an access point (DRT-1231), the wires of every net
-# of that pin's cell and of the cells within 2 um of it are removed, those nets are routed globally
-# again, and the router runs once more; at most three times. Any other stop ends the stage.
+# The router works over the whole block and keeps the untouched nets' wires. Should it stop on a pin
+# without an access point (DRT-1231), which it can do on a net that the ECO never touched, the stage
+# ends here and flow/eco_reroute.tcl routes every net again from eco_placed.odb in a new session: a
+# second detailed_route in this session starts from the router's state at the stop (run closure-3
+# at 3901408: 19,375 violations after its first iteration, against 1,306 in the first attempt).
+# ECO_ROUTE=full skips this attempt, for a block whose attempt is already known to stop.
+set reroute_file $pnr_dir/eco_reroute.txt
+file delete $reroute_file
 set route_options [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-for {set attempt 0} {1} {incr attempt} {
-  # The caught message is only the code (DRT-1231), so the router's log lines are kept to read the pin from.
+if {$route_mode eq "full"} {
+  set stop_line "ECO_ROUTE=full"
+} else {
+  # The caught message is only the code (DRT-1231), so the router's log lines are kept to read it.
   utl::teeStringBegin
   set stopped [catch {detailed_route {*}$route_options} message]
   set route_log [utl::teeStringEnd]
   if {!$stopped} {
-    break
-  }
-  puts "eco: detailed_route stopped: $message"
-  # The log names the pin as "No access point for CELL/PIN (MASTER)" or, in older releases,
-  # "Pin CELL/PIN does not have access point".
-  set error_line [lindex [regexp -inline -line {^\[ERROR DRT-1231\].*$} $route_log] 0]
-  if {$attempt >= 3 || ![regexp {(?:No access point for|Pin) (\S+)/([^/\s(]+?)(?: \(| does not)} $error_line \
-      -> inst_name pin_name]} {
-    error "eco: detailed_route failed: $message"
-  }
-  set failed [$block findInst $inst_name]
-  if {$failed eq "NULL"} {
-    set failed [$block findInst [string map {"\\\[" "[" "\\\]" "]"} $inst_name]]
-  }
-  if {$failed eq "NULL"} {
-    set failed [$block findInst [string map {"[" "\\\[" "]" "\\\]"} $inst_name]]
-  }
-  if {$failed eq "NULL"} {
-    error "eco: the cell $inst_name of the router's message is not in the block"
-  }
-  set box [$failed getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set nets {}
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set b [$inst getBBox]
-    if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
-      eco_signal_nets $inst nets
-      incr cells
+    set stop_line ""
+  } else {
+    set stop_line [lindex [regexp -inline -line {^\[ERROR DRT-1231\].*$} $route_log] 0]
+    if {$stop_line eq ""} {
+      error "eco: detailed_route failed: $message"
     }
   }
-  global_route -start_incremental
-  set removed [eco_destroy_wires $nets]
-  puts "eco: attempt [expr {$attempt + 2}]: wires of $removed nets of $cells cells around $inst_name/$pin_name removed"
-  global_route -end_incremental
 }
-
-# Antennas on the new wires
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_options
+if {$stop_line ne ""} {
+  set out [open $reroute_file w]
+  puts $out $stop_line
+  close $out
+  puts "eco: the incremental route did not run to its end ($stop_line); flow/eco_reroute.tcl routes the block again"
+  exit 0
 }
-check_antennas -report_file $report_dir/eco_antenna.rpt
-separate_net_names $block
+source flow/eco_finish.tcl
 report_worst_slack -max
 report_worst_slack -min
 write_db $pnr_dir/eco.odb
