@@ -152,13 +152,15 @@ build/pnr/rcx.sha: scripts/own/extract.tcl build/pnr/routed.sha FORCE | build/pn
 build/pnr/rcx/final.spef: build/pnr/rcx.sha
 	ODB=build/pnr/routed.odb OUT=build/pnr/rcx $(OPENROAD) -log build/pnr/rcx.log scripts/own/extract.tcl
 
-build/pnr/eco.sha: flow/eco.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/net_names.tcl build/pnr/rcx.sha FORCE | build/pnr/rcx/final.spef
+build/pnr/eco.sha: flow/clock_slew.tcl flow/eco.tcl flow/eco_reroute.tcl flow/eco_finish.tcl flow/net_names.tcl build/pnr/rcx.sha FORCE | build/pnr/rcx/final.spef
 	$(call stamp,)
 
-# The ECO routes incrementally; where that stops (DRT-1231) it leaves eco_reroute.txt and the
+# Clock pin slew is planned at TT first (flow/clock_slew.tcl). The ECO routes incrementally; where
+# that stops (DRT-1231) it leaves eco_reroute.txt and the
 # fallback routes every net again in a session of its own (see flow/eco_reroute.tcl).
 build/pnr/eco.odb: build/pnr/eco.sha
-	rm -f build/pnr/eco.odb build/pnr/eco_reroute.txt
+	rm -f build/pnr/eco.odb build/pnr/eco_reroute.txt build/pnr/clock_slew_plan.tcl
+	$(PNR_ENV) CORNER=TT $(OPENROAD) -log build/pnr/clock_slew.log flow/clock_slew.tcl
 	$(PNR_ENV) $(PNR_CORNERS) $(OPENROAD) -log build/pnr/eco.log flow/eco.tcl
 	if [ -f build/pnr/eco_reroute.txt ]; then \
 	  $(PNR_ENV) $(OPENROAD) -log build/pnr/eco_reroute.log flow/eco_reroute.tcl; fi

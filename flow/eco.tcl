@@ -66,6 +66,40 @@ set ::eco_before $before
 
 global_route -start_incremental
 
+# Clock pin slew
+# flow/clock_slew.tcl measured the clock pins at TT on the extraction and planned a move to a nearby
+# leaf or a larger leaf driver for each pin over its target. A moved pin's old and new clock nets are
+# routed again; a resized driver counts as a changed cell below.
+set ::eco_clock_nets {}
+proc eco_clock_move {inst_name pin_name net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: clock move of $inst_name/$pin_name to $net_name: not in the block"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::eco_clock_nets [$old getName] $old
+  dict set ::eco_clock_nets [$net getName] $net
+  puts "eco: $inst_name/$pin_name moved from [$old getName] to $net_name"
+}
+proc eco_clock_resize {inst_name master} {
+  set cells [get_cells -quiet $inst_name]
+  if {$cells eq ""} {
+    error "eco: clock driver $inst_name is not in the block"
+  }
+  replace_cell $cells [lindex [get_lib_cells */$master] 0]
+  puts "eco: clock driver $inst_name resized to $master"
+}
+set clock_plan $pnr_dir/clock_slew_plan.tcl
+if {![file exists $clock_plan]} {
+  error "eco: $clock_plan is missing (flow/clock_slew.tcl writes it)"
+}
+source $clock_plan
+
 # Repair against the extracted parasitics
 # The changed nets are estimated from their global routes until they are routed again. Hold keeps
 # 10 ps: should the routing fall back to a new route of every net (below), every wire changes after
@@ -138,7 +172,7 @@ proc eco_signal_nets {inst nets_var} {
     }
   }
 }
-set touched {}
+set touched $::eco_clock_nets
 foreach inst [$block getInsts] {
   if {[eco_change $inst] eq "moved"} {
     eco_signal_nets $inst touched
