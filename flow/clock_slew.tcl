@@ -5,9 +5,13 @@
 # that the tree hung on a level-5 net beside five leaf buffers (estimated 60 ps at SS, the one leaf
 # left over) and 66 ps on five registers of a 16-register leaf (estimated under 45 ps at SS).
 # This session measures every clock pin of a register, clock gate or macro at TT on the routed
-# block's extraction and writes one change for each pin over the target:
+# block's extraction and writes one change for each pin over the target, and for each register
+# that the tree hung on a net above the leaves (in closure-3 the two such registers were the
+# worst slew and the earliest clock at SS, 29 ps before the next, so 97.2 ps of skew at SS
+# against 68.4 ps without it):
 # - a register moves to the nearest other leaf net of the same clock root whose driver lies within
-#   20 um of it and at most half as far as its own net's driver, whose own pins read at most 40 ps,
+#   20 um of it and at most half as far as its own net's driver (any distance within 20 um for a
+#   register above the leaves), whose own pins read at most 40 ps,
 #   and which takes no more than 8 such moves; a leaf sits at the depth of its neighbours'
 #   registers, so the move keeps the register's clock close to theirs;
 # - otherwise the driver of its net steps up the ladder of clock buffers until the net meets the
@@ -134,22 +138,28 @@ set taken {}
 set resize_nets {}
 set unserved {}
 set over 0
+set high 0
 foreach iterm $sinks {
   set slew [dict get $slews $iterm]
-  if {$slew <= $target} {
-    continue
-  }
-  incr over
   set inst [$iterm getInst]
   set net [$iterm getNet]
+  set register [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+  set hung_high [expr {$register && ![dict exists $leaves [$net getName]]}]
+  if {$slew <= $target && !$hung_high} {
+    continue
+  }
+  if {$slew > $target} {
+    incr over
+  }
+  incr high $hung_high
   set name "[$inst getName]/[[$iterm getMTerm] getName]"
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {$register} {
     set root [clock_root $net]
     lassign [center $inst] x y
     lassign [center [net_driver $net]] dx dy
     set own_distance [expr {abs($dx - $x) + abs($dy - $y)}]
     set best ""
-    set best_distance [expr {min($reach, $own_distance / 2)}]
+    set best_distance [expr {$hung_high ? $reach : min($reach, $own_distance / 2)}]
     dict for {leaf_name leaf} $leaves {
       if {$leaf_name eq [$net getName] || [dict get $leaf_worst $leaf_name] > $host_limit} {
         continue
@@ -172,6 +182,10 @@ foreach iterm $sinks {
       dict incr taken $best
       continue
     }
+  }
+  if {$slew <= $target} {
+    puts "clock_slew: $name hangs on [$net getName] above the leaves, with no leaf within reach"
+    continue
   }
   dict set resize_nets [$net getName] $net
 }
@@ -215,8 +229,8 @@ foreach resize $resizes {
   puts $out [list eco_clock_resize {*}$resize]
 }
 close $out
-puts [format "clock_slew: worst %.1f ps at TT, %d pins over %.0f ps; %d moves, %d drivers resized" \
-  $worst $over $target [llength $moves] [llength $resizes]]
+puts [format "clock_slew: worst %.1f ps at TT, %d pins over %.0f ps, %d registers above the leaves; %d moves, %d drivers resized" \
+  $worst $over $target $high [llength $moves] [llength $resizes]]
 if {[llength $unserved]} {
   puts "clock_slew: still over the $limit ps limit after the ladder: [join $unserved {, }]"
 }
