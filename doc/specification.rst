@@ -537,7 +537,24 @@ mesh. Global routing keeps a quarter of each layer's tracks for the detailed
 router. ASAP7 has no antenna rules, so antenna repair finds nothing to do.
 Fill goes into every row, decaps first. The last stage is an ECO on the routed
 database against its own OpenRCX extraction, which repairs the remaining setup
-and hold misses and re-routes only the nets it touched. A threshold voltage
+and hold misses and re-routes only the nets it touched. It starts with the
+clock pin slew (limit 60 ps at TT): ``flow/clock_slew.tcl`` measures every
+clock pin at TT on the routed block's extraction, since the tree stage sizes
+its leaves on placement estimates at SS, which fall short of the routed wires
+(run closure-3's routed block read 77.1 ps on a register that the tree hung
+on a level-5 net 50.7 um from its driver, and up to 66.6 ps on five registers
+18 to 21 um from their leaf's driver, where the tree stage had estimated 60.4
+and under 45 ps at SS). A register over 50 ps moves to the nearest other leaf
+of the same clock root whose driver is within 20 um and at most half as far
+as its own, whose pins read at most 40 ps, with at most eight such moves a
+leaf. A register that the tree hung on a net above the leaves moves so too,
+whatever its slew: closure-3 had two, the 77.1 ps pin and the earliest clock
+at SS (29 ps before the next register), which alone took the tree's skew at
+SS from 68.4 to 97.2 ps; a leaf stands at the depth of its neighbours' registers, so the
+register's clock stays close to theirs. Otherwise its driver steps up the
+ladder of clock buffers; that helps little where the wire sets the slew (a
+BUFx24 in place of the BUFx16f took that leaf from 66.6 to 65.4 ps only). The
+moved pins' old and new clock nets are routed again. A threshold voltage
 swap keeps its cell's place and wires, since the kit's R, L and SL cells of
 one function and size differ only in their implant layers. New and resized
 cells are legalized with every other cell locked and one empty site on each

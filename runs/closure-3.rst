@@ -8,6 +8,11 @@ the same clone and folder, with only ``flow/eco.tcl`` changed, so the
 content stamps kept every stage before the ECO. A later commit (cc26bcf)
 rewords a comment in ``flow/tech_setup.py``; the stamps hash content, so a
 build at that commit or later starts again from the technology set-up.
+The ECO and the stages after it ran twice more, with the ECO changes of
+7c66e00, and then of 7c66e00, 63e84d4 and 815270c, applied on 3901408 in the
+clone (below), and the last run gave **SIGNOFF PASS**
+(28 passed) with the outline check passing; the estimate correlation still
+fails.
 It answers the two own checks that release-1.0 left failing:
 
 - ``outline``: release-1.0's netlist filled 57.15% of the frozen core
@@ -118,31 +123,172 @@ clock tree       +21.3 ps  +163 ps   +191 ps   195 ps
 global route     -2.0 ps   +89 ps    +97 ps    100 ps
 ===============  ========  ========  ========  ========
 
-Sign-off
---------
+Second restart: the routing fallback
+------------------------------------
 
-Not reached when this record was written. The restarted ECO repeated the
-first exactly at 13 threads (1,306 and 558 violations) and stopped at the
-same pin at 18:32 UTC. The mended retry then ran for the first time on a
-real stop:
+The restarted ECO repeated the first exactly at 13 threads (1,306 and 558
+violations) and stopped at the same pin at 18:32 UTC. The mended retry then
+ran for the first time on a real stop:
 
 ::
 
   eco: detailed_route stopped: DRT-1231
   eco: attempt 2: wires of 186 nets of 140 cells around u_excise.g_entry\[2\].floor\[18\]/D removed
 
-and the router started again from the beginning. Its first iteration ended
-at about 19:00 UTC with 19,375 violations, against 1,306 in the first attempt and
-18,998 in the block's own detailed route, so the second attempt is routing
-the whole block again, although only 186 nets lost their wires by the
-script. The stopped router apparently left the database without the other
-nets' wires as well; this was not examined. A retry therefore costs a full
-detailed route here (about two hours), and the ECO's repairs, made against
-the first routes, are then judged only by the Vt swap stage and sign-off.
-By 20:04 UTC that attempt had passed the point where the first one stopped:
-19,375, 2,609 and 1,582 violations after its first three iterations, with no
-second DRT-1231. The session ended before it could finish, so closure-3 has
-no ECO database and no sign-off.
+Its first iteration ended with 19,375 violations, against 1,306 in the first
+attempt and 18,998 in the block's own detailed route. By 20:04 UTC it had
+reached 1,582 violations after three iterations, and the session's end
+stopped it.
+
+Both questions were answered on 2026-12-21 from 20:26 UTC:
+
+- Why the pin had no access point. The ECO's steps up to its routing were run
+  again by the same script on ``routed.odb`` (13 threads, 4 minutes), and the
+  legalized database was written and read. The register
+  ``u_excise.g_entry[2].floor[18]`` (SDFHx1, L) kept its master, place and
+  orientation; no cell within 5 um across and 2 um up or down from it moved
+  or changed; none of its five signal nets was among the 258 that the ECO
+  routed again. In OpenROAD's detailed router (the worker's net set-up in its
+  source), a worker in search and repair takes in the pins that a net's
+  existing wires reach, keeps only the access points inside its routing
+  region, and stops with DRT-1231 when none is left. The stop is the
+  router's, on untouched wires, in the third iteration's worker layout; the
+  ECO's placement did not cause it.
+- Why the retry rerouted everything. The router keeps its own copy of the
+  block between ``detailed_route`` calls in one session and reads the
+  database only on the first (``initDesign`` returns at once when the copy
+  exists), so the retry started from the copy as the stopped router left it,
+  not from the database. That this copy gave the 19,375 violations is
+  inferred from the source; it was not traced.
+
+From 7c66e00 (``flow/eco.tcl``, ``flow/eco_reroute.tcl``) the ECO writes its
+legalized database with its global routes (``eco_placed.odb``); where the
+incremental route stops on DRT-1231, a new session removes the wires of every
+signal and clock net and routes the block from its global routes, as the
+route stage does. ``ECO_ROUTE=full`` asks for that at once. The ECO's hold
+margin went from 5 to 10 ps, since every wire changes after its repair.
+
+Closure-3 was resumed with 7c66e00 applied on 3901408 in the clone
+(``git cherry-pick``; the comment change of cc26bcf in
+``flow/tech_setup.py`` is left out, because it alters every stage's content
+stamp), with ``ECO_ROUTE=full make signoff THREADS=13 RECORD=--record``
+from 20:34 UTC. The incremental attempt was skipped since it had stopped twice
+at the same point on the same input. Only the ECO stage and the stages after
+it ran again.
+
+The ECO repeated the slew and setup repair (40 buffers, 13 Vt swaps, +5.20
+ps). At 10 ps, hold repair found 519 endpoints, almost all scan inputs, and
+inserted 523 buffers (+10.00 ps at the repair's estimate). 566 new or resized
+cells were legalized (at most 17.5 um) and 1,122 nets were routed globally
+again. ``flow/eco_reroute.tcl`` then removed the wires of 92,980 nets.
+
+The new route of the whole block took 103 minutes on 13 threads (peak
+34.5 GB): 18,697, 1,918 and then 17, 4, 4 and 0 violations, 478.2 mm of
+wire and 866,997 vias, no antenna violation. Against the OpenRCX extraction
+of the ECO's block, ``flow/vt_swap.tcl`` read +3.7 ps setup and +8.0 ps hold
+(the repair had estimated +5.20 and +10.00 ps, so the new routes took 1.5
+and 2.0 ps) and swapped 10 cells on one endpoint to +10.0 ps setup. Fill
+placed 118,187 cells; GDS, views and the layout picture followed.
+
+``signoff run signoff/bojnurd_ims.toml -j 13 --out build/signoff --record``
+(from ``scripts/signoff_run.sh``): **SIGNOFF FAIL**, 27 passed, one failed:
+
+::
+
+  FAIL  clocks       14 of 16 items passed, 702 s
+          fail slew/func/TT: 78.431 ps (at most 60), u_floor.g_lane[0].u_power.overflow/CLK; 6 of 9636 pins over
+          fail slew/shift/TT: 78.431 ps (at most 60), u_floor.g_lane[0].u_power.overflow/CLK; 6 of 9636 pins over
+
+Every other check passed, among them slack (setup +10.0 ps, hold +8.0 ps),
+ir, power (121.15 mW), drc, lvs, routing, rtl, equiv and gatesim. Own checks
+on the same block: slvt_share, outline (56.45%), layer_rc_fit (-3.9%) and
+stage_margins passed; slack_correlation failed (62.0%, mean -3.5 ps); the
+clock tree measurement failed at SS (skew 97.2 ps, own limit 94.1 ps) and
+passed at FF (72.9 ps).
+
+The six pins were already over the limit on ``routed.odb`` with its own
+extraction (77.1 ps and 65.9 to 66.6 ps at TT), so the tree, not the ECO,
+left them. ``u_floor.g_lane[0].u_power.overflow`` hangs on the level-5 net
+``clknet_5_23_0_clk_regs`` with five leaf buffers and two SRAM clock
+buffers, 50.7 um from its BUFx24 driver; the tree stage had listed that net
+as its one leaf left over at 60.4 ps (SS, placement estimate). The other
+five registers sit 18 to 21 um from the BUFx16f of their 16-register leaf
+``clknet_leaf_199_clk_regs``, whose other eleven lie beside it. A BUFx24 in
+its place, timed on the same extracted wires, read 65.4 ps: the wire sets
+the slew. The SS skew has one cause of the same kind: the earliest register,
+``u_fft_fwd.g_stage[4].g_flop_line.u_line.line[0][15]`` at 335.6 ps (the next
+at 364.4 ps), is the only other register that hangs on a net above the
+leaves (``clknet_5_1_0_clk_regs``).
+
+From 63e84d4 and 815270c the ECO stage starts with ``flow/clock_slew.tcl``
+at TT on the routed block's extraction. It moves each register over 50 ps,
+and each register above the leaves, to the nearest other leaf of its clock
+root within 20 um (for registers over 50 ps, at most half as far as their
+own driver), whose pins read at most 40 ps, at most eight moves a leaf;
+otherwise it steps the leaf's driver up. On closure-3's routed block: 7
+moves, 6 pins over 50 ps and 2 registers above the leaves, none left.
+
+Closure-3 was resumed again with 63e84d4 and 815270c applied as well, with
+``ECO_ROUTE=full make signoff THREADS=14 RECORD=--record`` from 23:18 UTC.
+
+The clock slew plan moved the seven registers as on the test above. The
+ECO's repair then matched the first resume (40 slew buffers, 13 Vt swaps to
++5.20 ps) and inserted 517 hold buffers for 514 endpoints (+10.00 ps); 560
+cells were legalized (at most 17.5 um) and 1,117 nets routed globally again.
+The new route of the block took 87 minutes on 14 threads (peak 34.8 GB):
+18,674, 1,890, 1,019, ..., 5, 5 and 0 violations, 478.1 mm of wire and
+866,629 vias. On the extraction of the ECO's block ``flow/vt_swap.tcl`` read
++0.4 ps setup and +5.1 ps hold (4.8 and 4.9 ps under the repair's estimates)
+and swapped 10 cells on one endpoint to +10.3 ps. No clock pin read over
+55 ps at TT there. Fill placed 118,185 cells.
+
+``signoff run signoff/bojnurd_ims.toml -j 14 --out build/signoff --record``
+(from ``scripts/signoff_run.sh``, 1,467 s): **SIGNOFF PASS**, 28 checks
+passed, none open (frozen, antenna, rebuilt, levels, faults and record not
+applicable, each with its reason):
+
+======================  ==============================================================
+check                   result
+======================  ==============================================================
+slack                   setup +10.3 ps (SS, ``func``, ``u_floor.rank[4]`` to a clock
+                        gate's enable), hold +5.1 ps (FF, into a bank macro's write
+                        data); 41,912 endpoints
+clocks                  clock pin slew 20.6 ps at TT (limit 60), 0 of 9,636 pins
+                        over; clk port skew 19.9 ps at SS (limit 47.05)
+ir                      VDD 0.96% (6.73 mV), VSS 1.61% (11.3 mV at the framer's
+                        first 128x64)
+power                   121.1 mW at the workload
+electrical              worst slew 279.8 ps at TT (limit 320)
+drc, lvs, routing       passed
+rtl, equiv, gatesim     passed
+bench, mutants,         passed (98.6% lines, 96.6% branches; mutants 93.3%, control
+coverage                80.0%, three control survivors as before)
+======================  ==============================================================
+
+Figures of the run (written to this clone's ``runs/signoff.csv``; the
+project's record stays release-1.0's): 85,987 synthesized cells, die 41,163
+um2, core 39,424 um2, 11,819 um2 of standard cells, 478.1 mm of wire,
+121.14 mW, setup +10.332 ps, hold +5.132 ps. Summary lines:
+``runs/reports/closure-3_signoff.txt``; worst paths:
+``runs/reports/closure-3_setup_func_SS.rpt`` and
+``runs/reports/closure-3_hold_func_FF.rpt``; layout:
+``runs/closure-3_layout.png``.
+
+The rest of ``scripts/signoff_run.sh``: views built and checked (worst
+difference +8.4 ps against flat timing, tolerance 20 ps), scan shift passed,
+clock tree at SS 68.0 ps of skew (min 364.6, max 432.7 ps) and at FF
+55.7 ps, both within 94.1 ps. Own checks: slvt_share (0.84%), outline
+(56.45%), layer_rc_fit (-3.8%, M4 C) and stage_margins passed;
+slack_correlation failed with 58.3% within 15 ps (mean -2.7 ps, spread
+17.9 ps), its worst five all bank reads (``u_spectrum.rda_data[*]``, 81 to
+88 ps optimistic). The script's last line read "5 passed, 1 failed", so
+``make signoff`` ended with an error, as it does while an own check fails.
+
+This is not the run that the closure asks for: the block was built from an
+empty folder at dff64a0, and its ECO and later stages ran three times: at
+3901408, then with 7c66e00, then with 7c66e00, 63e84d4 and 815270c applied on
+3901408, with ``ECO_ROUTE=full`` in the last two, each
+restart keeping the stages before the ECO by their content stamps.
 
 Figures measured on closure-3's own databases, by the project's scripts:
 
@@ -150,10 +296,11 @@ Figures measured on closure-3's own databases, by the project's scripts:
 check                   result
 ======================  ==============================================================
 outline                 pass: ``scripts/own/outline.tcl`` on ``floorplan.odb`` against
-                        ``routed.odb``: 56.45% (56 +/- 1), outline unchanged
-placed cells            97,881 instances in ``routed.odb`` with 5,646 taps, 11,942 um2
-                        (release-1.0's ``routed.odb``: 96,850 and 11,860 um2)
+                        ``final.odb``: 56.45% (56 +/- 1), outline unchanged
+placed cells            92,792 cells in ``final.odb`` without fill (release-1.0:
+                        91,251); ``routed.odb`` held 97,881 instances with 5,646 taps
 estimate correlation    62.8% within 15 ps with one netlist (above); the check's own
-                        form, against the final block, was not run
+                        form on the final block: 62.0% after the first resume, 58.3%
+                        after the second
 stage losses            ``flow/derive_margins.py`` (above)
 ======================  ==============================================================

@@ -32,10 +32,12 @@ base-quick         4bab9d5    global route    -35.2     -92.4     -16.0      0 (
 route-2            4052b2d    sign-off        +7.0      0         +4.6 FF    0 (route)       0      11,698 / 12,353           route-2
 release-attempt-1  e2386b2    ECO, routing    -33.0     -109.6    +2.2       0 (route)       0      n/a                       release-attempt-1
 release-1.0        fc2aa59    sign-off        +7.1      0         +4.7 FF    0 (route)       0      11,702 / 12,353           release-1.0
-closure-3          dff64a0    ECO, routing    -42.0     -216.5    -9.2       0 (route)       0      11,942 / 12,353           closure-3
+closure-3          815270c    sign-off        +10.3     0         +5.1 FF    0 (route)       0      11,819 / 12,353           closure-3
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
 Synthesis timing has no wires (``flow/synth_timing.tcl``). The
 ``ci-placement`` and ``ci-final`` rows are ``bash .ci/run`` on a fresh clone with an empty build
-folder. The synthesized area of the ``synth`` rows is Yosys's cell area less
+folder. Closure-3 was built from an empty folder at dff64a0; its ECO and
+later stages ran again at 3901408 and twice with later ECO scripts applied on
+it, the last with those of 815270c (the row's commit). The synthesized area of the ``synth`` rows is Yosys's cell area less
 the macros.

@@ -17,7 +17,7 @@ and a pinned 12 threads, through the ECO, fill, GDS and views. `signoff run
 signoff/bojnurd_ims.toml --record` on it gave `SIGNOFF PASS` (28 checks
 passed, none open), and `signoff run signoff/bojnurd_ims.toml --release` against that record
 gave `SIGNOFF PASS` (29 passed, none open). The tag v1.0 marks the release.
-The block's figures in the table below are that run's. The build ran in two
+The table below gives that run's figures, and closure-3's beside them. The build ran in two
 `make` calls in the one folder, since the ECO script was mended while the
 router ran: through the routed block's extraction at 1f3cd29, then `make
 signoff` at fc2aa59, which changes nothing that a stage before the ECO reads
@@ -30,11 +30,20 @@ across levels applies.
 Run closure-3 (`runs/closure-3.rst`) rebuilt the block from an empty folder
 at dff64a0 with three flow changes: the netlist enters the floorplan without
 ABC's buffers, the flow's SDC limits fanout to 32, and the global-route
-estimate scales its layer RC by 0.932. It routed with no violation, but its
-ECO stopped in the router on a pin without an access point (DRT-1231), and
-the retry meant for that stop did not run (mended in 3901408). It has not
-been signed off, so release-1.0 remains the signed-off block and the figures
-below are release-1.0's unless they name closure-3.
+estimate scales its layer RC by 0.932. Its ECO router stopped twice on a pin
+without an access point (DRT-1231) on wires that the ECO had not touched;
+from 7c66e00 the ECO falls back to a new route of every net in a session of
+its own. Its first sign-off then failed only the clock pin slew at TT (six
+pins, already over on the routed block); from 63e84d4 and 815270c the ECO
+first moves such registers, and registers that the tree hung above the
+leaves, to a nearby leaf. With those scripts the ECO and later stages ran
+again in the same folder, and `signoff run signoff/bojnurd_ims.toml
+--record` gave `SIGNOFF PASS` (28 passed, none open): setup +10.3 ps, hold
++5.1 ps, clock pin slew 20.6 ps, IR VDD 0.96% and VSS 1.61%, 121.1 mW, with
+the outline check passing (56.45%). It is not yet the closing run: it was
+not one `make signoff` from an empty folder at one commit, and no
+`--release` run was made against it, so release-1.0 stays the release and
+`runs/signoff.csv` stays its record. The targets below name their run.
 
 RTL freeze was declared at commit fdd4b23, with the outline that 56% starting
 utilization gave then. The RTL has changed since only in one batch (setup
@@ -55,21 +64,21 @@ from extracted parasitics at the named corner.
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| clock period, setup at SS with OCV | 941 ps, met | met, WNS +7.1 ps | release-1.0, fc2aa59 |
-| hold at every corner | met | met, worst +4.7 ps (FF) | release-1.0, fc2aa59 |
-| SLVT share | at most 28% of cells | 1.59% (1,452 of 91,251) | release-1.0, fc2aa59 |
-| starting utilization | 56% at RTL freeze | 55.93% at freeze; 57.15% of the frozen core in release-1.0; 56.45% with the present flow (own check passes on closure-3's databases) | route-1, 32db69e; release-1.0, fc2aa59; closure-3, dff64a0 |
+| clock period, setup at SS with OCV | 941 ps, met | met, WNS +7.1 ps; +10.3 ps in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| hold at every corner | met | met, worst +4.7 ps (FF); +5.1 ps in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| SLVT share | at most 28% of cells | 1.59% (1,452 of 91,251); 0.84% (776 of 92,792) in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| starting utilization | 56% at RTL freeze | 55.93% at freeze; 57.15% of the frozen core in release-1.0; 56.45% in closure-3 (own check passes on its final block) | route-1, 32db69e; release-1.0, fc2aa59; closure-3, 815270c |
 | outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | release-1.0, fc2aa59 |
 | signal layers | M1 to M7 | M2 to M7 | release-1.0, fc2aa59 |
-| static IR drop | 2% per rail | VDD 0.98%, VSS 1.61% at the bumps of the integration notes | release-1.0, fc2aa59 |
+| static IR drop | 2% per rail | VDD 0.98%, VSS 1.61% at the bumps of the integration notes; VDD 0.96%, VSS 1.61% in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
 | latency, last input to first output | at most 640 cycles | 443 (`bench_latency_cycles`) | bench, 9f61cfe |
 | throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | bench, 9f61cfe |
 | technology set-up by script | library subset, cell lists, layer RC | `make tech` builds them, with the RC fitted by `flow/fit_layer_rc.py` | base-quick |
-| estimated against OpenRCX R and C | within 5% | R within 0.1%, C within 3.5% (M4) on the routed block | release-1.0, fc2aa59 |
-| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 67.0% within 15 ps, mean offset -9.6 ps (fails, listed after three attempts; bank reads up to 97 ps optimistic, 12 ps spread elsewhere); closure-3 62.8% with one netlist | release-1.0, fc2aa59; closure-3, dff64a0 |
-| stage setup margins | written, held at sign-off | 40, 40 and 10 ps, held: no endpoint that met the tree margin fails at sign-off | release-1.0, fc2aa59 |
-| clock skew (own) | 10% of the period | clk 50.6 ps at SS, 43.6 ps at FF, routed | release-1.0, fc2aa59 |
-| size | about 50,000 placed cells | 91,251 cells routed (without fill) | release-1.0, fc2aa59 |
+| estimated against OpenRCX R and C | within 5% | R within 0.1%, C within 3.5% (M4) on the routed block; worst -3.8% (M4 C) in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 67.0% within 15 ps, mean offset -9.6 ps; 58.3%, mean -2.7 ps in closure-3 (fails, listed after three attempts; bank reads up to 88 ps optimistic in closure-3, 12 ps spread elsewhere) | release-1.0, fc2aa59; closure-3, 815270c |
+| stage setup margins | written, held at sign-off | 40, 40 and 10 ps in release-1.0, 40, 40 and 20 ps in closure-3, held: no endpoint that met the tree margin fails at sign-off | release-1.0, fc2aa59; closure-3, 815270c |
+| clock skew (own) | 10% of the period | clk 50.6 ps at SS, 43.6 ps at FF; 68.0 and 55.7 ps in closure-3, routed | release-1.0, fc2aa59; closure-3, 815270c |
+| size | about 50,000 placed cells | 91,251 cells routed (without fill); 92,792 in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
 | testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | bench, 9f61cfe |
 | coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | bench, 9f61cfe |
 
@@ -112,7 +121,7 @@ fresh clone with an empty HOME passed all 10 steps in 23m55s (see Open). The rou
 | `make four-state` | the four-state reset check in Icarus |
 | `make cts` | clock tree with repair at SS and FF |
 | `make route` | global routing with repair, then detailed routing |
-| `make eco` | net names kept apart from instance names (`flow/net_names.tcl`), OpenRCX extraction of the routed block and the ECO against it (`flow/eco.tcl`) |
+| `make eco` | net names kept apart from instance names (`flow/net_names.tcl`), OpenRCX extraction of the routed block, the clock pin slew plan at TT (`flow/clock_slew.tcl`) and the ECO against it (`flow/eco.tcl`), which routes incrementally and falls back to a new route of every net (`flow/eco_reroute.tcl`) if the router stops on DRT-1231; `ECO_ROUTE=full` asks for the new route at once |
 | `make final` | Vt swaps on the worst paths against OpenRCX of the ECO's block (`flow/vt_swap.tcl`, no routing change), then fill: final database, DEF and netlist |
 | `make gds` | GDS streamed from the final DEF, and the layout picture |
 | `make views` | hand-off views under `build/views`: GDS, LEF abstract, netlists, SPEF, Liberty per mode and corner, hand-off SDC, and their check (`scripts/check_views.py`) |
@@ -146,25 +155,25 @@ Each stage keeps a hash of its inputs' content and reruns only when it changes.
 its figure and cause; none of them is a check of the `signoff` command, which
 passed every check on release-1.0:
 
-- **slack_correlation** (own): 67.0% of the 1,000 worst endpoints within 15 ps
-  on release-1.0 (95% needed), after three attempts: the fitted layer RC
-  (route-1 8.5%, route-2 54.2%), a factor of 0.932 on the global-route
-  estimate's layer RC and a fanout limit of 32 (run closure-3: 62.8% with one
-  netlist against release-1.0's 63.2%). The spectrum store's bank read data
-  stay up to 97 ps optimistic, since the estimate's capacitance is 25 to 55%
-  under OpenRCX along their path, and the other endpoints keep a spread of
-  12 ps (`doc/technology.rst`). A stronger driver on the bank multiplexer's
-  long nets, or a capacitance fitted for that region, has not been built.
-- **placed_cells** (own): 91,251 cells against about 50,000 planned.
+- **slack_correlation** (own): 58.3% of the 1,000 worst endpoints within 15 ps
+  on closure-3 (67.0% on release-1.0; 95% needed), after three attempts: the
+  fitted layer RC (route-1 8.5%, route-2 54.2%), a factor of 0.932 on the
+  global-route estimate's layer RC and a fanout limit of 32 (closure-3: 62.8%
+  with one netlist against release-1.0's 63.2%). The spectrum store's bank
+  read data stay up to 88 ps optimistic, since the estimate's capacitance is
+  25 to 55% under OpenRCX along their path, and the other endpoints keep a
+  spread of 12 ps (`doc/technology.rst`). A stronger driver on the bank
+  multiplexer's long nets, or a capacitance fitted for that region, has not
+  been built.
+- **placed_cells** (own): 92,792 cells in closure-3 (91,251 in release-1.0)
+  against about 50,000 planned, within the specification's 100,000; no
+  reduction was attempted.
 
-The outline check passes with the present flow (56.45% on closure-3's
-floorplan, `scripts/own/outline.tcl` against its routed block), but not on the
-signed-off release-1.0 block (57.15%), which still holds ABC's buffers.
-Closure-3 did not reach sign-off (its ECO router stopped on DRT-1231, and the
-retry for that stop is mended; rerun, the stage stopped at the same pin and
-the retry removed the wires of 186 nets around it and routed again, but its
-router started with 19,375 violations, as many as a full route, so a retry
-costs about two hours here; it had not finished when this was written).
+Closure-3 is signed off but is not the closing run: its ECO and later stages
+ran three times in one folder while the ECO scripts changed. The next step
+is one `make signoff RECORD=--record` at one commit from an empty folder
+(about 6 hours here, with the ECO's incremental route and its fallback),
+then a `--release` run against that record.
 
 The stage margin check passes, but the margins are not the derived ones: the
 measured stage losses (223, 219 and 96 ps at most in release-1.0, 217, 191
@@ -173,7 +182,10 @@ that the flow keeps, and the ECO closes what routing takes. The testbench
 leaves three control mutants that change no port or macro pin, which RTL
 assertions catch only in hierarchical simulation. The ECO stage re-runs the
 detailed router over the whole block (85 minutes for 99 nets in
-release-1.0). CI of dff64a0 on a fresh clone with an empty HOME passed all 10
+release-1.0); its fallback, a new route of every net, took 87 minutes on 14
+threads in closure-3 and moved setup by 4.8 ps and hold by 4.9 ps against
+the repair's estimates, which the ECO's 10 ps hold margin and the Vt swap
+stage's setup repair covered there. CI of dff64a0 on a fresh clone with an empty HOME passed all 10
 steps in 23m55s at low priority beside run closure-3's clock tree and global
 route (flow through placement 1,277 s); CI of the release commit (a7881d8)
 took 28m58s on an idle machine. Both are over the 20-minute aim.
