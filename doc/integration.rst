@@ -75,8 +75,9 @@ over the block, and 96 VDD and 81 VSS feed points. The feed points are
 written by ``flow/power_sources.tcl`` into ``signoff/power_sources.toml``.
 
 The 2% limit on static drop is the block's own, from those pads down to its
-cells, at the workload's activity (run release-1.0's sign-off read 121 mW at
-the workload, with static drops of 0.98% on VDD and 1.61% on VSS; route-2
+cells, at the workload's activity (run closure-4's sign-off, release 1.1,
+read 121.1 mW at the workload, with static drops of 0.96% on VDD and 1.61%
+on VSS; release-1.0 read 121.0 mW, 0.98% and 1.61%; route-2
 read 2.0136% on VSS, at the clock buffers of the framer's first 128x64, which
 have since moved onto the core straps). The
 drop of the SoC's package and its grid above the pads is the SoC's budget and
@@ -123,12 +124,12 @@ port. The reset pins are bounded by ``set_max_delay -ignore_clock_latency`` in
 the block's SDC, which a timing model cannot hold, so the SoC must keep those
 bounds in its own constraints. ``scripts/check_views.py`` holds the ports,
 the outline and each model in a top against flat timing of the block at the
-same corner, within 20 ps. Written by ``make signoff`` of run release-1.0
-(fc2aa59) from its final database (after the ECO and the Vt swap stage) and
+same corner, within 20 ps. Written by ``make signoff`` of run closure-4
+(3298b3e) from its final database (after the ECO and the Vt swap stage) and
 its OpenRCX extraction, the check passed: 181 signal ports agree in LEF,
 Liberty and netlist (34 on the west edge, 37 east, 20 south, 90 north), the
 outline is 218.106 x 188.73 um with obstructions on M1 to M7, and every port
-of every model was within 8.1 ps of flat timing (worst: setup at
-``ahb_hrdata[30]``, shift mode at SS) in both modes at SS, TT and FF. The
-macros have typical-only Liberty views, so every figure of the models is an
-estimate. That block is the signed-off release 1.0.
+of every model was within 8.4 ps of flat timing (worst: setup at
+``ahb_hrdata[29]``, func mode at SS; release-1.0: 8.1 ps) in both modes at
+SS, TT and FF. The macros have typical-only Liberty views, so every figure
+of the models is an estimate. That block is the signed-off release 1.1.

@@ -96,7 +96,7 @@ Correlation on a routed block
 -----------------------------
 
 The project's own checks (``scripts/own/``) measured the fit on run
-release-1.0, the release build, on its final database:
+release-1.0, the release 1.0 build, on its final database:
 
 - ``layer_rc_fit``: the flow's per-layer R and C against a fit to OpenRCX of
   release-1.0 itself (91,428 signal nets, 467 mm): R within 0.1% on every

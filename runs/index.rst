@@ -3,16 +3,14 @@ Runs
 
 One row per run that decided something. Timing is at SS with the 5% OCV
 derates and 28 ps of setup uncertainty, on ideal clocks with placement
-parasitics, except for ``route-1``, ``route-2`` and ``release-1.0``, whose
-figures are sign-off's on the routed block with extracted parasitics (hold at
-the worst corner; route-2's and release-1.0's after their ECO and Vt swap
-stages), and ``base-quick``,
+parasitics, except for ``route-1``, ``route-2``, ``release-1.0``,
+``closure-3`` and ``closure-4``, whose figures are sign-off's on the routed
+block with extracted parasitics (hold at the worst corner; all but route-1's
+after their ECO and Vt swap stages), and ``base-quick``,
 whose figures are the flow's own at the end of global route (global-route
 parasitics, SS and FF in one session), and ``release-attempt-1``, whose figures are
 the ECO's own session on the routed block before repair (OpenRCX parasitics,
-SS and FF in one session); that run was lost in its ECO. Closure-3's figures
-are of the same kind (its ECO stopped in the router), and its area is that
-of ``routed.odb`` with the taps (release-1.0's counted the same way: 11,860). Base-quick's DRC count is the router's
+SS and FF in one session); that run was lost in its ECO. Base-quick's DRC count is the router's
 after two iterations, run only to have wires to fit the layer RC to. Overflow
 is the global placer's count of overflowed routing tiles, or for the routed
 runs the global router's. DRC is the router's markers. Area is standard cells
@@ -33,11 +31,13 @@ route-2            4052b2d    sign-off        +7.0      0         +4.6 FF    0 (
 release-attempt-1  e2386b2    ECO, routing    -33.0     -109.6    +2.2       0 (route)       0      n/a                       release-attempt-1
 release-1.0        fc2aa59    sign-off        +7.1      0         +4.7 FF    0 (route)       0      11,702 / 12,353           release-1.0
 closure-3          815270c    sign-off        +10.3     0         +5.1 FF    0 (route)       0      11,819 / 12,353           closure-3
+closure-4          3298b3e    sign-off        +10.3     0         +5.1 FF    0 (route)       0      11,819 / 12,353           closure-4
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
 Synthesis timing has no wires (``flow/synth_timing.tcl``). The
 ``ci-placement`` and ``ci-final`` rows are ``bash .ci/run`` on a fresh clone with an empty build
 folder. Closure-3 was built from an empty folder at dff64a0; its ECO and
 later stages ran again at 3901408 and twice with later ECO scripts applied on
-it, the last with those of 815270c (the row's commit). The synthesized area of the ``synth`` rows is Yosys's cell area less
+it, the last with those of 815270c (the row's commit). Closure-4 is one
+``make signoff`` at 3298b3e from an empty folder, the release 1.1 build. The synthesized area of the ``synth`` rows is Yosys's cell area less
 the macros.

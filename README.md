@@ -11,39 +11,34 @@ at the slow corner.
 
 ![routed layout, signal and clock wires](runs/layout.png)
 
-**Status: signed off, release 1.0.** Run release-1.0 (`runs/release-1.0.rst`)
-built the block at commit fc2aa59 on a fresh clone with an empty build folder
-and a pinned 12 threads, through the ECO, fill, GDS and views. `signoff run
-signoff/bojnurd_ims.toml --record` on it gave `SIGNOFF PASS` (28 checks
-passed, none open), and `signoff run signoff/bojnurd_ims.toml --release` against that record
-gave `SIGNOFF PASS` (29 passed, none open). The tag v1.0 marks the release.
-The table below gives that run's figures, and closure-3's beside them. The build ran in two
-`make` calls in the one folder, since the ECO script was mended while the
-router ran: through the routed block's extraction at 1f3cd29, then `make
-signoff` at fc2aa59, which changes nothing that a stage before the ECO reads
-(the content stamps kept those stages). Within that `make signoff` the
-command's own step stopped, since it refuses `--record` and `--release` in one
-run, so both runs were made by hand as separate commands in the same folder. Two of the project's own checks still fail and are listed
-in `signoff/pending` (see Open). The block is one flat level, so no timing
-across levels applies.
+**Status: signed off, release 1.1.** Run closure-4 (`runs/closure-4.rst`)
+built the block at commit 3298b3e on a fresh clone with an empty build
+folder, in one `ECO_ROUTE=full make signoff THREADS=13 RECORD=--record`
+(02:12 to 07:07 UTC, about five hours on an otherwise idle machine): every
+stage from the technology set-up through the ECO, the Vt swap, fill, GDS,
+the views and `scripts/signoff_run.sh`. `ECO_ROUTE=full` routes every net
+again after the ECO's repair at once, in place of the incremental route that
+had stopped twice on DRT-1231 on the same routed block in run closure-3.
+`signoff run signoff/bojnurd_ims.toml --record` on it gave `SIGNOFF PASS`
+(28 checks passed, none open), and `signoff run signoff/bojnurd_ims.toml
+--release` against that record, a separate run in the same folder since the
+command refuses both flags in one run, gave `SIGNOFF PASS` (29 passed, none open, the record compared).
+The tag v1.1 marks the release and `runs/signoff.csv` is its record. The
+own checks of `make signoff` pass on it (SLVT share, outline 56.45%, layer
+RC, stage margins, clock skew at SS and FF, scan shift, views) except the
+estimate's slack correlation, listed in `signoff/pending` after three
+attempts (see Open); the four-state check runs in `make test`, which CI of
+8171e43 passed with the same RTL.
+The block is one flat level, so no timing across levels applies.
 
-Run closure-3 (`runs/closure-3.rst`) rebuilt the block from an empty folder
-at dff64a0 with three flow changes: the netlist enters the floorplan without
-ABC's buffers, the flow's SDC limits fanout to 32, and the global-route
-estimate scales its layer RC by 0.932. Its ECO router stopped twice on a pin
-without an access point (DRT-1231) on wires that the ECO had not touched;
-from 7c66e00 the ECO falls back to a new route of every net in a session of
-its own. Its first sign-off then failed only the clock pin slew at TT (six
-pins, already over on the routed block); from 63e84d4 and 815270c the ECO
-first moves such registers, and registers that the tree hung above the
-leaves, to a nearby leaf. With those scripts the ECO and later stages ran
-again in the same folder, and `signoff run signoff/bojnurd_ims.toml
---record` gave `SIGNOFF PASS` (28 passed, none open): setup +10.3 ps, hold
-+5.1 ps, clock pin slew 20.6 ps, IR VDD 0.96% and VSS 1.61%, 121.1 mW, with
-the outline check passing (56.45%). It is not yet the closing run: it was
-not one `make signoff` from an empty folder at one commit, and no
-`--release` run was made against it, so release-1.0 stays the release and
-`runs/signoff.csv` stays its record. The targets below name their run.
+Closure-4 repeated run closure-3 exactly, at the same thread count: the same
+placed database byte for byte, the same wire length on every layer and the
+same via count after each route, and the same sign-off figures to the
+printed digit. Closure-3 (`runs/closure-3.rst`) had reached
+them only through three restarts of its ECO in one folder while the ECO
+scripts changed. Release 1.0 (tag v1.0, run release-1.0 at fc2aa59,
+`runs/release-1.0.rst`) is the previous release: setup +7.1 ps, hold
++4.7 ps, with the outline check failing at 57.15%.
 
 RTL freeze was declared at commit fdd4b23, with the outline that 56% starting
 utilization gave then. The RTL has changed since only in one batch (setup
@@ -64,21 +59,21 @@ from extracted parasitics at the named corner.
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| clock period, setup at SS with OCV | 941 ps, met | met, WNS +7.1 ps; +10.3 ps in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
-| hold at every corner | met | met, worst +4.7 ps (FF); +5.1 ps in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
-| SLVT share | at most 28% of cells | 1.59% (1,452 of 91,251); 0.84% (776 of 92,792) in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
-| starting utilization | 56% at RTL freeze | 55.93% at freeze; 57.15% of the frozen core in release-1.0; 56.45% in closure-3 (own check passes on its final block) | route-1, 32db69e; release-1.0, fc2aa59; closure-3, 815270c |
-| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | release-1.0, fc2aa59 |
-| signal layers | M1 to M7 | M2 to M7 | release-1.0, fc2aa59 |
-| static IR drop | 2% per rail | VDD 0.98%, VSS 1.61% at the bumps of the integration notes; VDD 0.96%, VSS 1.61% in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| clock period, setup at SS with OCV | 941 ps, met | met, WNS +10.3 ps (release-1.0: +7.1 ps) | closure-4, 3298b3e |
+| hold at every corner | met | met, worst +5.1 ps (FF) (release-1.0: +4.7 ps) | closure-4, 3298b3e |
+| SLVT share | at most 28% of cells | 0.84% (776 of 92,792) | closure-4, 3298b3e |
+| starting utilization | 56% at RTL freeze | 55.93% at freeze; 56.45% of the frozen core (own check passes on the final block; release-1.0: 57.15%) | route-1, 32db69e; closure-4, 3298b3e |
+| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | closure-4, 3298b3e |
+| signal layers | M1 to M7 | M2 to M7 | closure-4, 3298b3e |
+| static IR drop | 2% per rail | VDD 0.96%, VSS 1.61% at the bumps of the integration notes | closure-4, 3298b3e |
 | latency, last input to first output | at most 640 cycles | 443 (`bench_latency_cycles`) | bench, 9f61cfe |
 | throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | bench, 9f61cfe |
 | technology set-up by script | library subset, cell lists, layer RC | `make tech` builds them, with the RC fitted by `flow/fit_layer_rc.py` | base-quick |
-| estimated against OpenRCX R and C | within 5% | R within 0.1%, C within 3.5% (M4) on the routed block; worst -3.8% (M4 C) in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
-| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 67.0% within 15 ps, mean offset -9.6 ps; 58.3%, mean -2.7 ps in closure-3 (fails, listed after three attempts; bank reads up to 88 ps optimistic in closure-3, 12 ps spread elsewhere) | release-1.0, fc2aa59; closure-3, 815270c |
-| stage setup margins | written, held at sign-off | 40, 40 and 10 ps in release-1.0, 40, 40 and 20 ps in closure-3, held: no endpoint that met the tree margin fails at sign-off | release-1.0, fc2aa59; closure-3, 815270c |
-| clock skew (own) | 10% of the period | clk 50.6 ps at SS, 43.6 ps at FF; 68.0 and 55.7 ps in closure-3, routed | release-1.0, fc2aa59; closure-3, 815270c |
-| size | about 50,000 placed cells | 91,251 cells routed (without fill); 92,792 in closure-3 | release-1.0, fc2aa59; closure-3, 815270c |
+| estimated against OpenRCX R and C | within 5% | worst -3.8% (M4 C) on the final block | closure-4, 3298b3e |
+| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 58.3% within 15 ps, mean offset -2.7 ps (fails, listed after three attempts; bank reads up to 88 ps optimistic, 12 ps spread elsewhere; release-1.0: 67.0%, mean -9.6 ps) | closure-4, 3298b3e |
+| stage setup margins | written, held at sign-off | 40, 40 and 20 ps, held: no endpoint that met the tree margin fails at sign-off (not the derived margins, see Open) | closure-4, 3298b3e |
+| clock skew (own) | 10% of the period | clk 68.0 ps at SS, 55.7 ps at FF, routed | closure-4, 3298b3e |
+| size | about 50,000 placed cells | 92,792 cells routed (without fill) | closure-4, 3298b3e |
 | testbench mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | bench, 9f61cfe |
 | coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | bench, 9f61cfe |
 
@@ -154,38 +149,38 @@ Each stage keeps a hash of its inputs' content and reruns only when it changes.
 
 `signoff/pending` lists what the project's own checks leave open, each with
 its figure and cause; none of them is a check of the `signoff` command, which
-passed every check on release-1.0:
+passed every check on closure-4:
 
 - **slack_correlation** (own): 58.3% of the 1,000 worst endpoints within 15 ps
-  on closure-3 (67.0% on release-1.0; 95% needed), after three attempts: the
-  fitted layer RC (route-1 8.5%, route-2 54.2%), a factor of 0.932 on the
-  global-route estimate's layer RC and a fanout limit of 32 (closure-3: 62.8%
-  with one netlist against release-1.0's 63.2%). The spectrum store's bank
-  read data stay up to 88 ps optimistic, since the estimate's capacitance is
-  25 to 55% under OpenRCX along their path, and the other endpoints keep a
-  spread of 12 ps (`doc/technology.rst`). A stronger driver on the bank
-  multiplexer's long nets, or a capacitance fitted for that region, has not
-  been built.
-- **placed_cells** (own): 92,792 cells in closure-3 (91,251 in release-1.0)
+  on closure-4, as on closure-3 (67.0% on release-1.0; 95% needed), after
+  three attempts: the fitted layer RC (route-1 8.5%, route-2 54.2%), a factor
+  of 0.932 on the global-route estimate's layer RC and a fanout limit of 32
+  (closure-3: 62.8% with one netlist against release-1.0's 63.2%). The
+  spectrum store's bank read data stay up to 88 ps optimistic, since the
+  estimate's capacitance is 25 to 55% under OpenRCX along their path, and the
+  other endpoints keep a spread of 12 ps (`doc/technology.rst`). A stronger
+  driver on the bank multiplexer's long nets, or a capacitance fitted for that
+  region, has not been built.
+- **placed_cells** (own): 92,792 cells in closure-4 (91,251 in release-1.0)
   against about 50,000 planned, within the specification's 100,000; no
   reduction was attempted.
+- **stage_margin_derivation** (own): the stage margin check passes, but the
+  margins are not the derived ones. The measured stage losses (223, 219 and
+  96 ps at most in release-1.0, 217, 191 and 97 ps on closure-3's block,
+  which closure-4 repeats, all on the bank reads) would give 220, 195 and
+  100 ps, against the 40, 40 and 20 ps that the flow keeps; the ECO closes
+  what routing takes.
 
-Closure-3 is signed off but is not the closing run: its ECO and later stages
-ran three times in one folder while the ECO scripts changed. The next step
-is one `make signoff RECORD=--record` at one commit from an empty folder
-(about 6 hours here, with the ECO's incremental route and its fallback),
-then a `--release` run against that record.
-
-The stage margin check passes, but the margins are not the derived ones: the
-measured stage losses (223, 219 and 96 ps at most in release-1.0, 217, 191
-and 97 ps in closure-3, all on the bank reads) exceed the 40, 40 and 20 ps
-that the flow keeps, and the ECO closes what routing takes. The testbench
-leaves three control mutants that change no port or macro pin, which RTL
-assertions catch only in hierarchical simulation. The ECO stage re-runs the
-detailed router over the whole block (85 minutes for 99 nets in
-release-1.0); its fallback, a new route of every net, took 87 minutes on 14
-threads in closure-3 and moved setup by 4.8 ps and hold by 4.9 ps against
-the repair's estimates, which the ECO's 10 ps hold margin and the Vt swap
-stage's setup repair covered there. CI of 8171e43 on a fresh clone with an empty HOME passed all 10
-steps in 16m52s on an idle machine, under the 20-minute aim; beside a
-running build (dff64a0, at low priority) it took 23m55s.
+The testbench leaves three control mutants that change no port or macro pin,
+which RTL assertions catch only in hierarchical simulation. The ECO's new
+route of every net took 96 minutes on 13 threads in closure-4 (87 on 14 in
+closure-3), and the Vt swap stage read setup 4.8 ps and hold 4.9 ps under
+the repair's estimates, which the ECO's 10 ps hold margin and the Vt swap's
+setup repair covered. The ECO's repair reads the extraction and estimates
+nothing, so by OpenROAD's warning at each repair step (`EST-0027`) the nets
+it changes are timed on wire load models, not on their global routes; that is the likely share of those
+differences (`runs/closure-4.rst`). Its incremental route, the default, has
+not run to its end on a block since release-1.0. CI of 8171e43 on a fresh
+clone with an empty HOME passed all 10 steps in 16m52s on an idle machine,
+under the 20-minute aim; beside a running build (dff64a0, at low priority)
+it took 23m55s.
