@@ -28,7 +28,7 @@ own checks of `make signoff` pass on it (SLVT share, outline 56.45%, layer
 RC, stage margins, clock skew at SS and FF, scan shift, views) except the
 estimate's slack correlation, listed in `signoff/pending` after three
 attempts (see Open); the four-state check runs in `make test`, which CI of
-8171e43 passed with the same RTL.
+4daf3d7 passed with the same RTL.
 The block is one flat level, so no timing across levels applies.
 
 Closure-4 repeated run closure-3 exactly, at the same thread count: the same
@@ -99,9 +99,9 @@ lock,design,bench,mutants,coverage` beside the flow through placement
 (`flow/check_place.tcl`), `signoff run --early` on the placed database, the
 floorplan and scan check (`scripts/check_floorplan.tcl`) and its fault case,
 and the scan shift simulation of the placed netlist (`scripts/scan_shift.py`).
-The last line counts the steps that passed and failed. CI of 8171e43 on a
-fresh clone with an empty HOME passed all 10 steps in 16m52s on an idle
-machine (flow through placement 904 s). The routing stages and the whole sign-off run outside CI, in
+The last line counts the steps that passed and failed. CI of 4daf3d7 (the
+release 1.1 records) on a fresh clone with an empty HOME passed all 10 steps
+in 15m12s on an idle machine. The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
@@ -180,7 +180,7 @@ setup repair covered. The ECO's repair reads the extraction and estimates
 nothing, so by OpenROAD's warning at each repair step (`EST-0027`) the nets
 it changes are timed on wire load models, not on their global routes; that is the likely share of those
 differences (`runs/closure-4.rst`). Its incremental route, the default, has
-not run to its end on a block since release-1.0. CI of 8171e43 on a fresh
-clone with an empty HOME passed all 10 steps in 16m52s on an idle machine,
+not run to its end on a block since release-1.0. CI of 4daf3d7 on a fresh
+clone with an empty HOME passed all 10 steps in 15m12s on an idle machine,
 under the 20-minute aim; beside a running build (dff64a0, at low priority)
-it took 23m55s.
+CI of an earlier commit took 23m55s.
