@@ -32,7 +32,12 @@ build/tech/rc.sha: $(wildcard flow/layer_rc_fit.tsv) flow/global_route_factors.t
 build/tech/design_settings.tcl: build/tech/inputs.sha build/tech/rc.sha
 	python3 flow/tech_setup.py --out build/tech > build/tech/tech_setup.log
 
-tech: build/tech/design_settings.tcl
+# Longest net each cell may drive (flow/long_net_rule.py). Placement and later stages read it; their
+# stamps hold the rule's own files.
+build/tech/long_net_limits.tcl: flow/long_net_rule.py flow/long_net_rule.tsv build/tech/design_settings.tcl
+	python3 flow/long_net_rule.py --tech build/tech > build/tech/long_net_rule.log
+
+tech: build/tech/design_settings.tcl build/tech/long_net_limits.tcl
 
 # synthesis
 build/synth/inputs.sha: flow/synth.tcl design.json $(RTL_FILES) build/tech/inputs.sha FORCE | build/tech/design_settings.tcl
@@ -85,7 +90,8 @@ build/pnr/reports/ir_map.png: build/pnr/place.odb scripts/ir_map.tcl signoff/pow
 ir-map: build/pnr/reports/ir_map.png
 
 build/pnr/place.sha: flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/report_place.tcl) \
-  build/pnr/floorplan.sha build/tech/rc.sha FORCE | build/pnr/pdn.odb
+  flow/long_nets.tcl flow/long_net_rule.py flow/long_net_rule.tsv \
+  build/pnr/floorplan.sha build/tech/rc.sha FORCE | build/pnr/pdn.odb build/tech/long_net_limits.tcl
 	$(call stamp,)
 
 build/pnr/place.odb: build/pnr/place.sha

@@ -467,12 +467,16 @@ report_worst_slack -min
 # Global routing made long data nets longer than placement had estimated,
 # and 79 pins of run route-1 ended over the 320 ps slew limit at SS. Slew
 # and capacitance are therefore repaired with a fifth of the limit in hand.
-repair_design -slew_margin 20 -cap_margin 20
+# The long-net rule again, on the tree stage's cells (flow/long_nets.tcl).
+source flow/long_nets.tcl
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::long_net_split_length
+repair_long_nets cts
 
 # Setup repair
 # Derived with the placement margin (flow/place.tcl).
 set setup_margin 50
 repair_timing -setup -setup_margin $setup_margin -max_utilization 72
+repair_long_nets cts_setup
 
 # Hold repair at SS and FF
 # flow.sdc leaves scan_en and test_mode free, so the shift paths and the

@@ -36,9 +36,14 @@ foreach cell $::tech_cells(tie) {
 source flow/scan_stitch.tcl
 
 # Ports and electrical repair
+# Nets longer than the strongest buffer's limit under the long-net rule are split, and every net
+# then gets a driver whose limit covers it (flow/long_nets.tcl).
+source flow/long_nets.tcl
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $::long_net_split_length
+detailed_placement
+repair_long_nets place
 detailed_placement
 check_placement -verbose
 
@@ -49,6 +54,7 @@ check_placement -verbose
 set setup_margin 70
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+repair_long_nets place_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

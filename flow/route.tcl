@@ -25,14 +25,18 @@ write_db $pnr_dir/grt_first.odb
 # Legalizing the repair's new cells and routing their nets again took back
 # what the first round won (+10 ps to -53 ps in the trial run), so a second
 # round repairs against the new routes and legalizes again.
+# Each round applies the long-net rule too (flow/long_nets.tcl).
 set setup_margin 35
 set hold_margin 5
+source flow/long_nets.tcl
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::long_net_split_length
+  repair_long_nets grt_$round
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+  repair_long_nets grt_setup_$round
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement

@@ -50,6 +50,15 @@ if {$hierarchical} {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
+# Registers whose names end in _copy duplicate another register on purpose, one copy for each place
+# that reads it (rtl/ims_floor.sv, the rank lanes' settings and marks). Synthesis would merge equal
+# registers into one, so their flops are kept.
+set copies [tee -q -s result.string select -list w:*_copy %ci1 c:* %i]
+if {[string trim $copies] eq ""} {
+  error "synth: no register named *_copy"
+}
+setattr -set keep 1 w:*_copy %ci1 c:* %i
+
 # Register arrays are mapped to flops here, word by word, so that each flop keeps its RTL name
 # (line[2][28]). Left to synth, the memory passes widen a delay line into fewer, wider words, in which
 # line[0][100] holds line[2][28], and fold address registers into the read ports. The RTL comparison

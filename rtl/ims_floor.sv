@@ -46,10 +46,11 @@ module ims_floor #(
   logic [15:0]     thresh;
   logic            init;
 
+  assign rank = (floor_rank > 5'(FRAMES - 1)) ? LOGF'(FRAMES - 1) : floor_rank[LOGF-1:0];
+
   always_ff @(posedge clk) begin
     if (floor_start) begin
       chan <= floor_chan;
-      rank <= (floor_rank > 5'(FRAMES - 1)) ? LOGF'(FRAMES - 1) : floor_rank[LOGF-1:0];
       smooth <= floor_smooth;
       thresh <= floor_thresh;
       init <= floor_init;
@@ -137,10 +138,40 @@ module ims_floor #(
   end
 
   // rank lanes
+  // Each lane takes the pass's rank and the last stage of the group marks
+  // from registers of its own, loaded in the same cycles as a shared register
+  // would be (rank_copy with the other pass settings at floor_start,
+  // first_copy always equal to mark_first[MARKS], and so on). No logic is
+  // then shared between the lanes, and each copy is placed with its lane.
+  // Synthesis keeps registers whose names end in _copy apart (flow/synth.tcl).
   logic        rank_valid [4];
   logic [23:0] rank_value [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_rank
+    logic [LOGF-1:0] rank_copy;
+    logic            valid_copy;
+    logic            first_copy;
+    logic            last_copy;
+
+    always_ff @(posedge clk) begin
+      if (floor_start) begin
+        rank_copy <= rank;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= mark_valid[MARKS-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      first_copy <= mark_first[MARKS-1];
+      last_copy <= mark_last[MARKS-1];
+    end
+
     ims_rank #(
       .DEPTH (FRAMES),
       .WIDTH (24)
@@ -148,11 +179,11 @@ module ims_floor #(
       .clk       (clk),
       .rst_n     (rst_n),
       .test_en   (test_en),
-      .in_valid  (mark_valid[MARKS]),
-      .in_first  (mark_first[MARKS]),
-      .in_last   (mark_last[MARKS]),
+      .in_valid  (valid_copy),
+      .in_first  (first_copy),
+      .in_last   (last_copy),
       .in_data   (lane_power[lane]),
-      .rank      (rank),
+      .rank      (rank_copy),
       .out_valid (rank_valid[lane]),
       .out_data  (rank_value[lane])
     );
