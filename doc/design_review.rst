@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone.
 Each row is a fault that was shown with a failing case, the fix that was made
 to the plan, and the bench run or flow run that covers it. Rows R11 to R13
 were found while the specification was written, and R14 and R15 in a second
-reading of the plan.
+reading of the plan. R29 was found on a routed block, in the slack correlation of run
+release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,20 @@ reading of the plan.
        least 10 ns apart, and the interface says so.
      - not covered by a run (the runs that showed it used a bench copy
        that is not kept in the repository)
+   * - R29
+     - The routed block of run release-1.2. The four rank lanes stand
+       apart above the bank (x 39 to 177 um), and one rank register and
+       one first mark fed all four. Synthesis then formed the lanes'
+       common terms once: the rank register drove the four lanes through a
+       BUFx24 on 214.6 um of wire, on the worst path of 363 of the 437 rank
+       endpoints among the 1,000 worst, and a term of the first mark ran
+       153 um from a gate beside lane 1 to lane 0. Those nets' coupling,
+       which the global-route estimate lacks, put 142 of the 437 outside
+       the specification's correlation window.
+     - medium
+     - Each lane takes the rank and the last stage of the marks from
+       registers of its own, loaded in the same cycles (no timing relief
+       is taken from the rank changing only between passes), and synthesis
+       keeps them apart.
+     - the 16 standing bench runs (unchanged results); run long-nets-1
+       for the layout

@@ -638,6 +638,37 @@ routed ECO       5 ps      extracted parasitics, touched nets re-routed; hold
                            keeps 10 ps there, for the routing fallback below
 ===============  ========  ==================================================
 
+Placement, the clock tree and global route time the block on estimates
+that give each net its layers' ground capacitance and no coupling. A long
+net routed beside others carries coupling that the estimate lacks, and its
+driver sees that as load: on run release-1.2's routed block the bank read
+multiplexer's AO21x1 cells drove 55 to 107 um with 63 to 85% of their
+capacitance in coupling, and the 43 bank reads among the 1,000 worst
+endpoints read 81 ps less slack extracted than estimated. Each of the three
+stages therefore holds every data net to a length that its driver covers
+(``flow/long_nets.tcl``, limits from ``flow/long_net_rule.py``). A net of
+length L adds about ``(R + r L / 2) dc L`` to a path's slack error, with R
+the driver's output resistance at SS (read off its Liberty tables), r the
+largest signal-layer resistance of the flow's layer RC (31.4 ohm/um, M3)
+and dc the coupling per um that the estimate lacks. dc is the ninetieth
+percentile of the extracted minus estimated load per um of routed wire over
+the compared nets of 10 um and more of run release-1.2 (0.080 fF/um). Each
+net may add at most a third of the 15 ps correlation window, 5 ps, so that a
+path over two long nets keeps a third of the window for its other parts.
+That lets an x1 gate drive 9.5 um, an x2 17.9 um, a BUFx4 30 um and a
+BUFx24 54 um. A driver over its limit steps up to the smallest cell of its
+function and threshold voltage that covers the net; where none does, a
+buffer that covers it goes in at the driver, and a net that no cell covers
+gets a buffer half way to each group of its far loads (grouped by tiles of
+half the strongest buffer's limit). The length is the half-perimeter
+of the net's pins, which placement knows for every net. Each stage applies
+the rule after its electrical repair and again after its setup repair,
+since setup repair may take buffers out: placement and the tree in up to
+four passes each, since a split leaves its driver a shorter net for the
+next pass, and global route in one pass in each of its two rounds. The rank lanes' shared settings
+were such nets too, and each lane now has copies of its own (design review
+R29).
+
 Signals are routed on M2 to M7 and clocks on M4 to M7, under the M8 and M9
 mesh. Global routing keeps a quarter of each layer's tracks for the detailed
 router. ASAP7 has no antenna rules, so antenna repair finds nothing to do.

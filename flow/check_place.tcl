@@ -1,4 +1,5 @@
-# Gate after global placement: every endpoint constrained, every SDC name found, macros legal, supplies connected
+# Gate after global placement: every endpoint constrained, every SDC name found, macros legal, supplies connected,
+# data nets within the long-net rule
 
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
@@ -79,6 +80,23 @@ foreach net {VDD VSS} {
     lappend failures "grid $net: $message"
   }
 }
+
+# long nets
+# The stage applies the long-net rule last before its final legalization (flow/long_nets.tcl), and
+# legalization moves cells by a few um, so a net may end a little over its driver's limit; one more
+# than a fifth over it breaks the rule.
+source flow/long_nets.tcl
+set long_over [long_nets_over]
+set long_far {}
+foreach entry $long_over {
+  lassign $entry net_name inst_name master length
+  if {$length > 1.2 * $::long_net_limit($master)} {
+    lappend long_far [format "long net %s: %s drives %.1f um, limit %.1f um" $net_name $master $length \
+      $::long_net_limit($master)]
+  }
+}
+puts "long nets: [llength $long_over] over their driver's limit, [llength $long_far] of them by more than a fifth"
+set failures [concat $failures $long_far]
 
 foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"

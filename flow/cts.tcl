@@ -470,13 +470,13 @@ report_worst_slack -min
 # The long-net rule again, on the tree stage's cells (flow/long_nets.tcl).
 source flow/long_nets.tcl
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::long_net_split_length
-repair_long_nets cts
+repair_long_nets cts 4
 
 # Setup repair
 # Derived with the placement margin (flow/place.tcl).
 set setup_margin 50
 repair_timing -setup -setup_margin $setup_margin -max_utilization 72
-repair_long_nets cts_setup
+repair_long_nets cts_setup 4
 
 # Hold repair at SS and FF
 # flow.sdc leaves scan_en and test_mode free, so the shift paths and the

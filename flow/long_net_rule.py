@@ -19,6 +19,11 @@ flow/long_net_rule.tsv.
 
     python3 flow/long_net_rule.py --tech build/tech
 writes build/tech/long_net_limits.tcl (sourced by flow/long_nets.tcl) and build/tech/long_net_limits.tsv.
+
+    python3 flow/long_net_rule.py --derive build/correlation/nets.tsv
+prints the missing capacitance per um that a correlation run measured: the ninetieth percentile of the
+extracted minus the estimated load per um of routed wire over the compared nets of at least 10 um
+(scripts/correlation/slack_parts.py writes nets.tsv).
 """
 
 import argparse
@@ -38,7 +43,11 @@ LOAD_POINTS = (3, 5)
 
 def read_parameters(path):
     values = {}
-    for line in path.read_text().splitlines():
+    try:
+        text = path.read_text()
+    except OSError as error:
+        sys.exit(f"long_net_rule: cannot read {path}: {error}")
+    for line in text.splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
@@ -54,7 +63,11 @@ def read_parameters(path):
 def wire_resistance(layer_rc):
     """Largest signal-layer resistance in kohm/um from the flow's set_layer_rc lines."""
     found = {}
-    for layer, resistance in re.findall(r"set_layer_rc -layer (\S+) -resistance (\S+)", layer_rc.read_text()):
+    try:
+        text = layer_rc.read_text()
+    except OSError as error:
+        sys.exit(f"long_net_rule: cannot read {layer_rc}: {error}")
+    for layer, resistance in re.findall(r"set_layer_rc -layer (\S+) -resistance (\S+)", text):
         found[layer] = float(resistance)
     missing = [layer for layer in SIGNAL_LAYERS if layer not in found]
     if missing:
@@ -101,11 +114,38 @@ def limit(resistance, r, dc, error):
     return (math.sqrt((resistance * dc) ** 2 + 2 * r * dc * error) - resistance * dc) / (r * dc)
 
 
+DERIVE_MIN_LENGTH = 10.0
+
+
+def derive(path):
+    """Ninetieth percentile of (load_ext - load_est) / len_routed over nets of at least 10 um."""
+    import csv
+    values = []
+    try:
+        with open(path) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                length = float(row["len_routed"])
+                if length >= DERIVE_MIN_LENGTH:
+                    values.append((float(row["load_ext"]) - float(row["load_est"])) / length)
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"long_net_rule: cannot read {path}: {error}")
+    if len(values) < 10:
+        sys.exit(f"long_net_rule: {path} has {len(values)} nets of {DERIVE_MIN_LENGTH:g} um or more, too few")
+    values.sort()
+    p90 = values[min(len(values) - 1, math.ceil(0.9 * len(values)) - 1)]
+    print(f"long_net_rule: {len(values)} nets of {DERIVE_MIN_LENGTH:g} um or more in {path}: missing capacitance "
+          f"median {values[len(values) // 2]:.4f}, ninetieth percentile {p90:.4f} fF/um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--tech", type=Path, default=Path("build/tech"))
     parser.add_argument("--parameters", type=Path, default=HERE / "long_net_rule.tsv")
+    parser.add_argument("--derive", type=Path, help="a correlation run's nets.tsv")
     args = parser.parse_args()
+    if args.derive:
+        derive(args.derive)
+        return
 
     parameters = read_parameters(args.parameters)
     dc = parameters["missing_capacitance_ff_per_um"]

@@ -121,27 +121,16 @@ proc long_net_clock_nets {} {
   return $found
 }
 
-# Applies the rule to every net and returns {over resized buffered left}: nets over their driver's
-# limit, drivers stepped up, buffers put in, and nets still over the limit of every cell (left to the
-# wire-length split).
-proc repair_long_nets {stage} {
+# Nets over their driver's limit, as {net driver master length}
+proc long_nets_over {} {
   set block [ord::get_db_block]
-  set over 0
-  set resized 0
-  set buffered 0
-  set left 0
-  set resizes {}
-  set buffers {}
-  set nets {}
+  set found {}
   set clock_nets [long_net_clock_nets]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0
         || [dict exists $clock_nets [$net getName]]} {
       continue
     }
-    lappend nets $net
-  }
-  foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -158,9 +147,114 @@ proc repair_long_nets {stage} {
       continue
     }
     set length [long_net_length $net]
-    if {$length <= $::long_net_limit($master)} {
-      continue
+    if {$length > $::long_net_limit($master)} {
+      lappend found [list [$net getName] [$inst getName] $master $length]
     }
+  }
+  return $found
+}
+
+# The smallest buffer of a threshold voltage whose limit covers a length, or the strongest
+proc long_net_buffer {flavour length} {
+  set buffer ""
+  foreach step [long_net_ladder BUFx2_ASAP7_75t_$flavour] {
+    lassign $step name limit
+    set buffer $name
+    if {$limit >= $length} {
+      break
+    }
+  }
+  return $buffer
+}
+
+# Loads of a net farther than half the split length from its driver, in groups by tiles of half the
+# split length, each with its buffer's place half way between the driver and the group's centre, as
+# a list of {pins x y} in um. A net with no such load gives its farther half as one group.
+proc long_net_far_groups {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tile [expr {$::long_net_split_length / 2.0}]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } else {
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}$point]
+    }
+  }
+  lassign $driver dx dy
+  set groups [dict create]
+  set ranked {}
+  foreach load $loads {
+    lassign $load pin x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend ranked [list $pin $x $y $distance]
+    if {$distance > $tile} {
+      dict lappend groups "[expr {int(floor(($x - $dx) / $tile))}] [expr {int(floor(($y - $dy) / $tile))}]" \
+        [list $pin $x $y]
+    }
+  }
+  if {[dict size $groups] == 0} {
+    set ranked [lsort -real -decreasing -index 3 $ranked]
+    foreach load [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {
+      dict lappend groups far [lrange $load 0 2]
+    }
+  }
+  set found {}
+  dict for {key members} $groups {
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins $pin
+    }
+    lappend found [list $pins [expr {($sx / [llength $members] + $dx) / 2}] \
+      [expr {($sy / [llength $members] + $dy) / 2}]]
+  }
+  return $found
+}
+
+# Applies the rule in up to $passes passes, estimating the parasitics again ($parasitics) between
+# passes, since a split leaves its driver a shorter net that the next pass sizes, and insert_buffer
+# stops on parasitics that a resize or move has made stale. Returns what long_net_pass returns, summed.
+proc repair_long_nets {stage {passes 1} {parasitics placement}} {
+  set totals {0 0 0 0}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1} {
+      estimate_parasitics -$parasitics
+    }
+    set counts [long_net_pass ${stage}_$pass]
+    set totals [lmap total $totals count $counts {expr {$total + $count}}]
+    if {[lindex $counts 0] == 0} {
+      break
+    }
+  }
+  return $totals
+}
+
+# One pass of the rule over every net. Returns {over resized buffered split}: nets over their
+# driver's limit, drivers stepped up, buffers put in, and of those the buffers that took a net's far
+# loads.
+proc long_net_pass {stage} {
+  set over 0
+  set resized 0
+  set buffered 0
+  set left 0
+  set split 0
+  set resizes {}
+  set buffers {}
+  set splits {}
+  foreach entry [long_nets_over] {
+    lassign $entry net_name inst_name master length
     incr over
     set choice ""
     foreach step [long_net_ladder $master] {
@@ -171,26 +265,24 @@ proc repair_long_nets {stage} {
       }
     }
     if {$choice ne ""} {
-      lappend resizes [list [$inst getName] $choice]
+      lappend resizes [list $inst_name $choice]
       continue
     }
-    # A buffer at the driver takes the net
     set flavour [long_net_flavour $master]
     if {$flavour eq ""} {
       set flavour L
     }
-    set buffer ""
-    foreach step [long_net_ladder BUFx2_ASAP7_75t_$flavour] {
-      lassign $step name limit
-      set buffer $name
-      if {$limit >= $length} {
-        break
-      }
-    }
     if {$length > $::long_net_split_length} {
-      incr left
+      # No cell covers the net: its far loads, in groups by tiles of half the split length, each get a
+      # buffer half way to them. The next pass judges every part again.
+      foreach group [long_net_far_groups $net_name] {
+        lassign $group loads x y
+        lappend splits [list $net_name [long_net_buffer $flavour $::long_net_split_length] $loads $x $y]
+      }
+      continue
     }
-    lappend buffers [list [$net getName] $buffer]
+    # A buffer at the driver takes the net
+    lappend buffers [list $net_name [long_net_buffer $flavour $length]]
   }
 
   # Buffers go in first: insert_buffer stops (EST-0104) on a net whose driver was resized after the
@@ -202,12 +294,56 @@ proc repair_long_nets {stage} {
       -buffer_name long_net_${stage}_$buffered -net_name long_net_${stage}_$buffered
     incr buffered
   }
+  set moves {}
+  foreach entry $splits {
+    lassign $entry net_name buffer loads x y
+    # The timer's pins of the far loads, found by name among the net's pins (the database escapes
+    # brackets in names, the timer does not)
+    set wanted [dict create]
+    foreach load $loads {
+      dict set wanted [string map {\\ {}} $load] 1
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[dict exists $wanted [string map {\\ {}} [get_full_name $pin]]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] != [llength $loads]} {
+      error "long nets: found [llength $pins] of the [llength $loads] far loads of $net_name"
+    }
+    set arguments [list -buffer_cell [lindex [get_lib_cells */$buffer] 0] -load_pins $pins \
+      -buffer_name long_net_${stage}_$buffered -net_name long_net_${stage}_$buffered]
+    if {[llength $pins] > 1} {
+      lappend arguments -net [get_nets $net_name]
+    }
+    set new [insert_buffer {*}$arguments]
+    if {$new eq ""} {
+      error "long nets: no buffer went into $net_name"
+    }
+    lappend moves [list [get_full_name $new] $x $y]
+    incr buffered
+    incr split
+  }
   foreach entry $resizes {
     lassign $entry inst_name master
     replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
     incr resized
   }
-  puts [format "long nets (%s): %d over their driver's limit, %d drivers stepped up, %d buffered, %d over %.1f um" \
-    $stage $over $resized $buffered $left $::long_net_split_length]
-  return [list $over $resized $buffered $left]
+  # Split buffers move to their loads last, since insert_buffer stops on parasitics that a move has
+  # made stale.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $moves {
+    lassign $entry name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "long nets: split buffer $name is not in the block"
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "long nets (%s): %d over their driver's limit, %d drivers stepped up, %d buffered, %d of them split (over %.1f um)" \
+    $stage $over $resized $buffered $split $::long_net_split_length]
+  return [list $over $resized $buffered $split]
 }

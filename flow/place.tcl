@@ -43,7 +43,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $::long_net_split_length
 detailed_placement
-repair_long_nets place
+repair_long_nets place 4
 detailed_placement
 check_placement -verbose
 
@@ -54,7 +54,7 @@ check_placement -verbose
 set setup_margin 70
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
-repair_long_nets place_setup
+repair_long_nets place_setup 4
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -49,6 +49,19 @@ floorplan_fault() {
   env PNR_DIR=build/pnr openroad -no_init -exit tests/cases/floorplan_faults.tcl || return 1
   ! env PNR_DIR=build/pnr/faults openroad -no_init -exit scripts/check_floorplan.tcl
 }
+long_net_fault() {
+  # The placed gate must fail on a copy whose longest BUFx24 net is given a BUFx2
+  env PNR_DIR=build/pnr openroad -no_init -exit tests/cases/long_net_fault.tcl || return 1
+  local output
+  if output=$(env PNR_DIR=build/pnr/long_net_fault SDC=constraints/flow.sdc openroad -no_init -exit \
+      flow/check_place.tcl 2>&1); then
+    echo "$output"
+    echo "the placed gate passed the faulty copy"
+    return 1
+  fi
+  echo "$output" | tail -n 5
+  echo "$output" | grep -q "^FAIL long net " || { echo "the placed gate failed, but not on the long net"; return 1; }
+}
 # Each runs in the background with its report held back, and the reports follow in order.
 gate() {
   step "$@" > "build/ci/$1.report"
@@ -57,10 +70,11 @@ gate placed_checks env PNR_DIR=build/pnr SDC=constraints/flow.sdc openroad -no_i
 gate early signoff run signoff/bojnurd_ims.toml --early build/pnr/place.odb &
 gate floorplan_check env PNR_DIR=build/pnr openroad -no_init -exit scripts/check_floorplan.tcl &
 gate floorplan_fault floorplan_fault &
+gate long_net_fault long_net_fault &
 gate scan_shift python3 scripts/scan_shift.py --odb build/pnr/place.odb --lengths build/pnr/place.log \
   --threads 4 --out build/scan_shift_placed &
 wait
-for name in placed_checks early floorplan_check floorplan_fault scan_shift; do
+for name in placed_checks early floorplan_check floorplan_fault long_net_fault scan_shift; do
   cat "build/ci/$name.report"
   if [ -f "build/ci/$name.pass" ]; then
     passed=$((passed + 1))
