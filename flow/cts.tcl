@@ -469,7 +469,7 @@ report_worst_slack -min
 # and capacitance are therefore repaired with a fifth of the limit in hand.
 # The long-net rule again, on the tree stage's cells (flow/long_nets.tcl).
 source flow/long_nets.tcl
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::long_net_split_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_long_nets cts 4
 
 # Setup repair

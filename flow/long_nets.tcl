@@ -3,9 +3,10 @@
 # coupling that the estimate lacks, so that no net adds more than the rule's error to a path's slack.
 # A driver over its limit steps up to the smallest cell of its function and threshold voltage whose
 # limit covers the net; where none does, a buffer of the same threshold voltage that covers it goes in
-# at the driver and takes the net. Nets longer than the limit of any driver are split into such
-# lengths by repair_design -max_wire_length $::long_net_split_length (the limit of the strongest
-# buffer), run ahead of this.
+# at the driver and takes the net. A net longer than the limit of any driver ($::long_net_split_length,
+# the strongest buffer's) is split: each group of its far loads gets a buffer half way to it, sized
+# for its own net. repair_design's own wire-length split is not used: on long-nets-1's second attempt
+# it had put in 3,095 repeaters by the end of global route (release-1.2: 249).
 # The length is the half-perimeter of the net's pins, which is what placement knows of every net;
 # it is the shortest wire that the net can have.
 # Skipped: clock nets (the tree builder and the clock stages own them; found from the clock ports), nets driven by ports or macros
@@ -168,8 +169,9 @@ proc long_net_buffer {flavour length} {
 }
 
 # Loads of a net farther than half the split length from its driver, in groups by tiles of half the
-# split length, each with its buffer's place half way between the driver and the group's centre, as
-# a list of {pins x y} in um. A net with no such load gives its farther half as one group.
+# split length, each with its buffer's place half way between the driver and the group's centre and
+# the length of the buffer's net, as a list of {pins x y length} in um. A net with no such load gives
+# its farther half as one group.
 proc long_net_far_groups {net_name} {
   set net [[ord::get_db_block] findNet $net_name]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -217,8 +219,19 @@ proc long_net_far_groups {net_name} {
       set sy [expr {$sy + $y}]
       lappend pins $pin
     }
-    lappend found [list $pins [expr {($sx / [llength $members] + $dx) / 2}] \
-      [expr {($sy / [llength $members] + $dy) / 2}]]
+    set bx [expr {($sx / [llength $members] + $dx) / 2}]
+    set by [expr {($sy / [llength $members] + $dy) / 2}]
+    # The buffer's own net: the half-perimeter of its place and its loads
+    set xs [list $bx]
+    set ys [list $by]
+    foreach member $members {
+      lappend xs [lindex $member 1]
+      lappend ys [lindex $member 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set reach [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    lappend found [list $pins $bx $by $reach]
   }
   return $found
 }
@@ -276,8 +289,8 @@ proc long_net_pass {stage} {
       # No cell covers the net: its far loads, in groups by tiles of half the split length, each get a
       # buffer half way to them. The next pass judges every part again.
       foreach group [long_net_far_groups $net_name] {
-        lassign $group loads x y
-        lappend splits [list $net_name [long_net_buffer $flavour $::long_net_split_length] $loads $x $y]
+        lassign $group loads x y reach
+        lappend splits [list $net_name [long_net_buffer $flavour $reach] $loads $x $y]
       }
       continue
     }

@@ -41,7 +41,7 @@ source flow/scan_stitch.tcl
 source flow/long_nets.tcl
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length $::long_net_split_length
+repair_design
 detailed_placement
 repair_long_nets place 4
 detailed_placement

@@ -33,7 +33,7 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::long_net_split_length
+  repair_design -slew_margin 20 -cap_margin 20
   repair_long_nets grt_$round
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75
   repair_long_nets grt_setup_$round
