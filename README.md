@@ -33,6 +33,18 @@ within 15 ps against 95%, listed in `signoff/pending` (see Open); the
 four-state check runs in `make test`, which CI of c553885 passed.
 The block is one flat level, so no timing across levels applies.
 
+**Since release 1.2** (not a release; run long-nets-1, `runs/long-nets-1.rst`):
+the long, weakly driven nets behind the correlation miss were found on
+release 1.2's routed block (`runs/release-1.2_long_nets.png`,
+`runs/reports/release-1.2_long_nets.txt`), and two layout changes went in:
+each rank lane holds its own copies of the rank and the group marks (design
+review R29), and every stage holds each data net to a length that its
+driver covers under a written long-net rule (specification, *Clock tree and
+routing*; `flow/long_nets.tcl`, checked at placement). The first attempt,
+routed, read 60.4% within 15 ps (rank endpoints much improved, bank reads
+still all outside); the third, e7eec5a, ends global route at +34.4 ps and
++5.0 ps with 5% more cell area, and its routed figure is not yet measured.
+
 Release 1.2 is the first build with the global-route estimate's measured R
 and C factors, the stage margins that the specification's rule derives, and
 the ECO that routes incrementally, with the repair timed on estimates for
@@ -45,10 +57,12 @@ release-1.0, the build of fc2aa59 with its records at a7881d8,
 check failing at 57.15%.
 
 RTL freeze was declared at commit fdd4b23, with the outline that 56% starting
-utilization gave then. The RTL has changed since only in one batch (setup
+utilization gave then. The RTL has changed since in two batches (setup
 path from `out_ready`, power-on and `rst_n` handling of the configuration,
-commits while the handshake is busy, the floor's jump to a new steady signal),
-each change with its reason in the specification and the design review. The
+commits while the handshake is busy, the floor's jump to a new steady signal;
+then, after release 1.2, per-lane copies of the rank lanes' settings and
+marks, which change no cycle), each change with its reason in the
+specification and the design review. The
 outline stays fixed:
 
 | | width | height | area | aspect |
@@ -100,13 +114,17 @@ check of the committed test cases and a four-state Icarus run in which no
 output may be unknown after reset (`scripts/four_state.sh`), then `signoff run --only
 lock,design,bench,mutants,coverage` beside the flow through placement
 (`make place`), then, side by side, the placed-design gate
-(`flow/check_place.tcl`), `signoff run --early` on the placed database, the
-floorplan and scan check (`scripts/check_floorplan.tcl`) and its fault case,
-and the scan shift simulation of the placed netlist (`scripts/scan_shift.py`).
+(`flow/check_place.tcl`, which includes the long-net rule), `signoff run
+--early` on the placed database, the floorplan and scan check
+(`scripts/check_floorplan.tcl`) and its fault case, the placed gate's long-net
+fault case (`tests/cases/long_net_fault.tcl`), and the scan shift simulation
+of the placed netlist (`scripts/scan_shift.py`).
 The last line counts the steps that passed and failed. CI of 5659487 (the
 release 1.2 records) on a fresh clone with an empty HOME passed all 10 steps
 in 16 minutes on an idle machine; CI of c553885 (its build commit) passed
-all 10 in about 17 minutes beside a running 11-thread build. The routing stages and the whole sign-off run outside CI, in
+all 10 in about 17 minutes beside a running 11-thread build. The long-net
+fault case makes 11 steps; CI of the commits since release 1.2 has not run
+yet. The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
@@ -172,9 +190,16 @@ passed every check on release-1.2:
   capacitance in coupling that the estimate does not see, so the 43 bank
   reads read +81 ps optimistic and 142 of 437 rank endpoints lie outside.
   A spacing rule on the bank read nets kept the global router in overflow
-  and was dropped; repeaters on a length limit for the long nets and a
-  register at the bank macros (which the specification would have to allow
-  first) have not been tried.
+  and was dropped. Since release 1.2, layout attempts of their own (run
+  long-nets-1): rank lanes with copies of their own settings and a
+  long-net rule that sizes, buffers or splits every long net. The first
+  attempt's routed block read 60.4% (the rank endpoints' share of the worst
+  1,000 fell from 437 to 241 and their error by a third; the bank reads,
+  now strongly driven, still lie all outside at about +40 ps on 83 to
+  151 um of wire over the bank macros); the second was stopped at global
+  route; the third's routed figure is not yet measured. A register at the
+  bank macros (which the specification would have to allow first) and a
+  bank grid that leaves the buses room have not been tried.
 - **placed_cells** (own): 92,748 cells in release 1.2 (92,792 in release
   1.1) against about 50,000 planned, within the specification's 100,000; no
   reduction was attempted.
