@@ -236,13 +236,17 @@ proc long_net_far_groups {net_name} {
   return $found
 }
 
-# Applies the rule in up to $passes passes, estimating the parasitics again ($parasitics) between
-# passes, since a split leaves its driver a shorter net that the next pass sizes, and insert_buffer
-# stops on parasitics that a resize or move has made stale. Returns what long_net_pass returns, summed.
+# Applies the rule in up to $passes passes, legalizing and estimating the parasitics again
+# ($parasitics) between passes, since a split leaves its driver a shorter net that the next pass
+# sizes, legalization moves split buffers, and insert_buffer stops on parasitics that a resize or move
+# has made stale. Returns what long_net_pass returns, summed.
 proc repair_long_nets {stage {passes 1} {parasitics placement}} {
   set totals {0 0 0 0}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     if {$pass > 1} {
+      # Legal places first: a split buffer half way to its loads may stand on a macro, and
+      # legalization can move it several um, which the next pass then judges.
+      detailed_placement
       estimate_parasitics -$parasitics
     }
     set counts [long_net_pass ${stage}_$pass]

@@ -41,7 +41,9 @@ proc is_synchronizer {inst} {
 
 # Register that drives a net, through buffers and inverters, or NULL
 proc driving_register {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  # The depth only stops a loop of buffers: the long-net rule may put a dozen buffers on a scan input
+  # that crosses the die (scan_in[7] had more than eight on e7eec5a's placement).
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver "NULL"
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
@@ -80,7 +82,9 @@ proc crosses_domain {inst} {
 
 # Register whose SI a net reaches, through buffers, or NULL
 proc next_scan_register {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  # The depth only stops a loop of buffers: the long-net rule may put a dozen buffers on a scan input
+  # that crosses the die (scan_in[7] had more than eight on e7eec5a's placement).
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set buffer "NULL"
     foreach pin [$net getITerms] {
       set term [[$pin getMTerm] getName]
