@@ -181,5 +181,22 @@ Checks run on these commits: bench 16 of 16, mutants and coverage on
 cdbf303's tree (above); ``flow/check_place.tcl`` passed the second attempt's
 placement (33 nets a little over their limit, none by more than a fifth)
 and failed the faulty copy from ``tests/cases/long_net_fault.tcl`` on the
-long net (BUFx2 on 56.4 um, limit 21.7 um). CI of these commits had not run
-at the time of writing.
+long net (BUFx2 on 56.4 um, limit 21.7 um).
+
+CI of efbb096 (the commit that first adds this record; fresh clone, empty
+HOME, beside the third attempt's detailed route) failed 2 of its 11 steps,
+both on the third attempt's placement, which CI builds the same way: the
+placed gate found 77 nets more than a fifth over their driver's limit, all
+split buffers that the stage's last legalization had moved off the macros
+they were put on, and the floorplan check could not trace scan chain 7,
+whose scan input crosses the die and had more than the trace's eight
+buffers (the scan shift simulation passed every chain in the same run).
+The third attempt's routed block comes from that placement. cb67f11
+legalizes between the rule's passes (on e7eec5a's placed block: 129 nets
+over, 77 by more than a fifth, then 0 after four passes) and lets the trace
+follow up to 64 buffers. CI of cb67f11 (fresh clone, empty HOME, beside the
+same detailed route) passed all 11 steps in 24 minutes: its placement's
+passes found 5,373, 1,407, 263 and 54 nets over their limit, and after
+setup repair (205 Vt swaps) 6, 1 and 0; the placed gate read 19 nets a
+little over and none by more than a fifth, and chain 7 traced whole (310
+registers on ``hclk``).

@@ -123,8 +123,9 @@ The last line counts the steps that passed and failed. CI of 5659487 (the
 release 1.2 records) on a fresh clone with an empty HOME passed all 10 steps
 in 16 minutes on an idle machine; CI of c553885 (its build commit) passed
 all 10 in about 17 minutes beside a running 11-thread build. The long-net
-fault case makes 11 steps; CI of the commits since release 1.2 has not run
-yet. The routing stages and the whole sign-off run outside CI, in
+fault case makes 11 steps: CI of cb67f11 (fresh clone, empty HOME) passed
+all 11 in 24 minutes beside a 14-thread detailed route; CI of efbb096 had
+failed two placed gates, which cb67f11 mends (`runs/long-nets-1.rst`). The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
