@@ -40,13 +40,13 @@ eco-incremental-1  b4ff9a5    ECO, routing    -42.0     -216.5    -9.2       0 (
 release-1.2        c553885    sign-off        +21.7     0         +8.4 FF    0 (route)       0      11,813 / 12,353           release-1.2
 long-nets-1 (1)    cdbf303    routing         -54.2     n/a       n/a        0 (route)       0      12,759 / 12,353           long-nets-1
 long-nets-1 (2)    016a580    global route    -47.9     -126.7    -6.2       0 (route)       n/a    13,075 / 12,353           long-nets-1
-long-nets-1 (3)    e7eec5a    global route    +34.4     0         +5.0       0 (route)       n/a    12,368 / 12,353           long-nets-1
+long-nets-1 (3)    e7eec5a    routing         -23.2     n/a       n/a        0 (route)       0      12,368 / 12,353           long-nets-1
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
-The three ``long-nets-1`` rows are attempts of one run (``runs/long-nets-1.rst``): the first's WNS is
-its routed block on OpenRCX at SS before any ECO, as correlation-1's; the second's and third's are
-the global-route stage's own (global-route parasitics, SS and FF in one session), with their area at
-that stage. Synthesis timing has no wires (``flow/synth_timing.tcl``). The
+The three ``long-nets-1`` rows are attempts of one run (``runs/long-nets-1.rst``): the first's and
+third's WNS is their routed block on OpenRCX at SS before any ECO, as correlation-1's; the second's is
+the global-route stage's own (global-route parasitics, SS and FF in one session); areas are at global
+route, which the detailed route keeps. Synthesis timing has no wires (``flow/synth_timing.tcl``). The
 ``ci-placement`` and ``ci-final`` rows are ``bash .ci/run`` on a fresh clone with an empty build
 folder. Closure-3 was built from an empty folder at dff64a0; its ECO and
 later stages ran again at 3901408 and twice with later ECO scripts applied on

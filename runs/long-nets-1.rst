@@ -95,8 +95,8 @@ Attempts
 
 Each attempt is a build from the synthesized netlist of cdbf303 (the RTL
 and synthesis of all three are the same) in a folder of its own, judged at
-placement and global route; the first was routed and measured with
-``scripts/correlation/measure.sh``. Threads: 8 to global route and 11 for
+placement and global route; the first and the third were routed and
+measured with ``scripts/correlation/measure.sh``. Threads: 8 to global route and 11 for
 the detailed route (first), 7 and then 4 (second), 4 and then 14 for the
 detailed route (third). Cell counts and areas leave out taps, fill and
 decaps; WNS and hold at global route are the stage's own (global-route
@@ -118,11 +118,11 @@ global route end             +35.4 / +5.0 ps      -28.9 / +1.3 ps        -47.9 /
 cells at global route        92,145               95,757                 96,893               94,805
 cell area at global route    11,761 um2           12,759 um2             13,075 um2           12,368 um2
 SLVT cells at global route   2,097                1,191                  1,830                606
-detailed route               84 min (11 threads)  117 min (11 threads),  stopped after 30     running at the
-                                                  491.5 mm, 892,334      min (superseded by   time of writing
-                                                  vias, 0 violations     the third)
-routed WNS (OpenRCX, SS)     -56.6 ps             -54.2 ps               n/a                  n/a
-within 15 ps (limit 95%)     73.9%                60.4%                  n/a                  n/a
+detailed route               84 min (11 threads)  117 min (11 threads),  stopped after 30     103 min (14 threads),
+                                                  491.5 mm, 892,334      min (superseded by   515.4 mm, 897,374
+                                                  vias, 0 violations     the third)           vias, 0 violations
+routed WNS (OpenRCX, SS)     -56.6 ps             -54.2 ps               n/a                  -23.2 ps
+within 15 ps (limit 95%)     73.9%                60.4%                  n/a                  48.1%
 ===========================  ===================  =====================  ===================  ===================
 
 Attempt 1 (cdbf303). Placement found 4,298 nets over their driver's limit
@@ -158,21 +158,49 @@ Attempt 3 (e7eec5a). Without repair_design's wire-length split and with
 each split buffer sized for its own net, global route ends at +34.4 ps and
 +5.0 ps, as release 1.2 did, with 5% more cell area, 2.9% more cells and
 606 SLVT cells. The global route is 6% longer, since a split buffer half way
-to its loads makes a net go out and back. Its routed figure is not in this
-record.
+to its loads makes a net go out and back. Routed, the block read -23.2 ps
+on OpenRCX at SS before any ECO (release 1.2: -56.6 ps) with 515.4 mm of
+wire (477.9 mm), and 48.1% of the 1,000 worst endpoints within 15 ps
+(mean +13.3 ps, spread 19.6 ps; ``runs/reports/long-nets-1_attempt3_parts.txt``):
+worse than the first attempt. The rank endpoints came back, 514 of the
+1,000 and 414 outside (net +20.0 ps, clock +6.2 ps), and the 59
+``rdb_data`` reads lie outside at +64.9 ps (net +43.4 ps). Their long nets
+are within the rule by half-perimeter and far longer routed
+(``runs/reports/long-nets-1_attempt3_long_nets.txt``): on 81 rank paths a
+BUFx6f whose pins lie 35 um apart (x 103 to 137 um, y 98 to 99), across the
+floor memory (x 105 to 113 um, y 87 to 129), drives 101.8 um routed, net
+delay 22 ps estimated and 35 ps extracted; on 58 ``rdb_data`` paths a split
+buffer's net runs 151.5 um for 38 um in x over the bank, 37 ps against
+57 ps. The half-perimeter that the rule judges cannot see a route that goes
+round a macro.
+
+The estimate's factors fitted again on this block
+(``slack_parts.py --factors-out``, 5,516 path nets): R 0.904, C 0.834,
+against the 0.917 and 0.868 that the flow uses. The specification's margin
+rule on it (``runs/reports/long-nets-1_attempt3_margins.txt``): 90, 65 and
+35 ps, against the flow's 70, 50 and 35 and release 1.2's own 85, 35 and
+25; the bank reads and rank endpoints are again the ones over the margins.
+Neither is adopted, since the layout that they were fitted on is to change
+again (below) and a fit on it would not describe the next one.
 
 What the attempts leave
 -----------------------
 
-The rank copies did what they were for: the rank endpoints' net error fell
-by a third and their share of the worst 1,000 by nearly half. The bank
-reads did not follow. Their drivers are strong now, and what is left is
+On the first attempt the rank copies did what they were for: the rank
+endpoints' net error fell by a third and their share of the worst 1,000 by
+nearly half; on the third, whose placement put the lanes on both sides of
+the floor memory, the rank nets' detours around it undid that. The bank
+reads did not follow on either. Their drivers are strong now, and what is left is
 length: each bit's read path crosses from the second to the third channel
 over the two bank macros between them, and the router takes it 83 to 151 um
 for 38 to 54 um in x. Over a macro only M6 and M7 run east to west (M5
 carries the macro grid's straps at 1.08 um, and the macros block M1 to M4),
 so the read buses of both ports and the write bus crowd the rows just above
-the bank. Two kinds of change are left for it: a grid over the bank macros
+the bank. Two changes follow from the third attempt: the rule should judge a net by
+its global route's length where one exists (the global-route stage has
+it), so that detours round macros count, and the rank lanes should stand
+on one side of the floor memory. For the bank reads two kinds of change
+are left: a grid over the bank macros
 that leaves M5 and M6 room for the buses, or the read-data register that
 the issue of release 1.3 names as the last step, which needs the
 specification first.

@@ -43,7 +43,10 @@ driver covers under a written long-net rule (specification, *Clock tree and
 routing*; `flow/long_nets.tcl`, checked at placement). The first attempt,
 routed, read 60.4% within 15 ps (rank endpoints much improved, bank reads
 still all outside); the third, e7eec5a, ends global route at +34.4 ps and
-+5.0 ps with 5% more cell area, and its routed figure is not yet measured.
++5.0 ps with 5% more cell area and routes to -23.2 ps before any ECO
+(release 1.2: -56.6 ps), but reads 48.1%: its rank and bank-read nets are
+within the rule by half-perimeter and routed 2 to 4 times longer round the
+floor memory and over the bank.
 
 Release 1.2 is the first build with the global-route estimate's measured R
 and C factors, the stage margins that the specification's rule derives, and
@@ -198,7 +201,9 @@ passed every check on release-1.2:
   1,000 fell from 437 to 241 and their error by a third; the bank reads,
   now strongly driven, still lie all outside at about +40 ps on 83 to
   151 um of wire over the bank macros); the second was stopped at global
-  route; the third's routed figure is not yet measured. A register at the
+  route; the third's routed block read 48.1%, since nets that the rule
+  passes by half-perimeter route 2 to 4 times longer round the floor
+  memory and over the bank. A register at the
   bank macros (which the specification would have to allow first) and a
   bank grid that leaves the buses room have not been tried.
 - **placed_cells** (own): 92,748 cells in release 1.2 (92,792 in release
