@@ -188,8 +188,12 @@ What the attempts leave
 
 On the first attempt the rank copies did what they were for: the rank
 endpoints' net error fell by a third and their share of the worst 1,000 by
-nearly half; on the third, whose placement put the lanes on both sides of
-the floor memory, the rank nets' detours around it undid that. The bank
+nearly half; on the third that did not hold. Its placement put lane 2
+west of the floor memory (x 47 to 81 um) and lanes 1, 3 and 0 east of it
+(x 119 to 196 um), as release 1.2's did, but left some copies between:
+lane 3's ``rank_copy[4]`` stands at x 102 um beside the floor memory, its
+lane at x 150 to 174 um, and lane 0's at x 135 um, its lane at 176 to
+196 um; the nets from such copies route round the memory. The bank
 reads did not follow on either. Their drivers are strong now, and what is left is
 length: each bit's read path crosses from the second to the third channel
 over the two bank macros between them, and the router takes it 83 to 151 um
@@ -198,8 +202,9 @@ carries the macro grid's straps at 1.08 um, and the macros block M1 to M4),
 so the read buses of both ports and the write bus crowd the rows just above
 the bank. Two changes follow from the third attempt: the rule should judge a net by
 its global route's length where one exists (the global-route stage has
-it), so that detours round macros count, and the rank lanes should stand
-on one side of the floor memory. For the bank reads two kinds of change
+it), so that detours round macros count, and each lane's copies should
+be held to their lane (a placement group for each lane, from the
+floorplan). For the bank reads two kinds of change
 are left: a grid over the bank macros
 that leaves M5 and M6 room for the buses, or the read-data register that
 the issue of release 1.3 names as the last step, which needs the
