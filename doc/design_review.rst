@@ -183,10 +183,11 @@ release-1.2.
        ``rst_n`` rose and hung the AHB master.
      - high
      - Writes to COMMIT, IRQ_EN and IRQ_STATUS never wait. A commit that
-       finds the message path busy waits with its values, a later one
-       replaces it, and it is sent when the path is idle. Interrupt messages
-       wait in the same way with their clear bits merged.
-     - bench run ``commitwait``
+       finds the message path busy, with a message in flight or the ``clk``
+       side seen in reset, waits with its values, a later one replaces it,
+       and it is sent when the path is idle. Interrupt messages wait in the
+       same way with their clear bits merged.
+     - bench runs ``commitwait`` and ``rst``
    * - R20
      - A steady target of rank 10,000 appears in a bin whose floor is 1,
        with SMOOTH 4 and T = 8.0. The smoothed floor reaches 626 and 1,212

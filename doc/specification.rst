@@ -316,6 +316,9 @@ way as snapshots. Each request and acknowledge passes a two-flop synchronizer
 (``ims_sync``). The constraints bound every crossing path to one ``clk``
 period and drop its hold check, which is safe because the transfer register is
 stable from before its request rises until the acknowledge returns.
+A message leaves only while the path is idle: no request or acknowledge is
+up and the ``hclk`` side does not see the ``clk`` side in reset. Until then
+it waits on the ``hclk`` side, where a later commit replaces a waiting one.
 
 Each reset has its own two-flop synchronizer (``ims_reset_sync``) with
 asynchronous assertion. Its first stage tells the boundary registers that the

@@ -21,8 +21,10 @@ CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 class Chirp:
     def __init__(self, samples=None, words=model.CHIRP_WORDS, config=None, reset_after=False,
-                 dropped_before=0, no_sync=False, reset_before=False):
+                 dropped_before=0, no_sync=False, reset_before=False, reset_commit=None):
         self.samples = samples
+        # configuration committed while rst_n is low before this chirp, applied after it
+        self.reset_commit = reset_commit
         self.reset_before = reset_before
         self.words = words
         self.config = config
@@ -96,9 +98,15 @@ def case_outduty(rng):
 
 
 def case_rst(rng):
+    # rst_n in traffic cuts the second chirp. rst_n alone comes before the
+    # fourth, with three commits written while it is low; the bench opens that
+    # chirp a few clk edges after the release, before the last commit has
+    # crossed, and the fifth chirp applies it.
     return [
         Chirp(interference(rng), config=config(2, 0x0A00, 9, 3)),
         Chirp(interference(rng), words=1000, reset_after=True),
+        Chirp(interference(rng)),
+        Chirp(interference(rng), reset_before=True, reset_commit=config(1, 0x0600, RANK_RESET + 2, 6)),
         Chirp(interference(rng)),
     ]
 
@@ -209,7 +217,8 @@ def chirp_line(chirp, applied, complete):
             | int(chirp.reset_after) << 40
             | chirp.dropped_before << 41
             | int(chirp.no_sync) << 53
-            | int(chirp.reset_before) << 54)
+            | int(chirp.reset_before) << 54
+            | int(chirp.reset_commit is not None) << 55)
 
 
 def run_case(chirps, rng):
@@ -235,6 +244,8 @@ def run_case(chirps, rng):
             excised.append(count)
         if chirp.reset_after:
             block.reset()
+        if chirp.reset_commit is not None:
+            block.commit(**chirp.reset_commit)
 
     inputs = np.concatenate(inputs)
     outputs = np.concatenate(outputs) if outputs else np.zeros(0, dtype=np.int64)

@@ -116,6 +116,9 @@ module ims_cdc (
   // One commit and one interrupt message can wait. A later commit replaces the
   // waiting one, and interrupt clears are merged. A clear written while the
   // clk side is seen in reset is dropped, since rst_n has cleared its events.
+  // The path is busy while a message is in flight or the clk side is seen in
+  // reset, so a message written during rst_n waits and the latest commit wins.
+  // h_busy, which COMMIT reads, counts the messages alone.
   logic        path_busy;
   logic        send_commit;
   logic        send_interrupt;
@@ -130,8 +133,8 @@ module ims_cdc (
   logic        interrupt_waiting;
   logic [2:0]  interrupt_clear;
 
-  assign path_busy = request || h_acknowledge;
-  assign h_busy = path_busy || commit_waiting || interrupt_waiting;
+  assign path_busy = request || h_acknowledge || h_clk_held;
+  assign h_busy = request || h_acknowledge || commit_waiting || interrupt_waiting;
 
   assign send_commit = !path_busy && commit_waiting;
   assign send_interrupt = !path_busy && !commit_waiting && interrupt_waiting;

@@ -237,7 +237,10 @@ module bojnurd_ims_tb;
       first_word_of_line[i] = words_total + int'(lines[i].dropped_before);
       words_total += int'(lines[i].dropped_before) + int'(lines[i].words);
       if (lines[i].unused != '0) begin
-        fail($sformatf("chirp line %0d has bits set above bit 54 (%016h)", i, line_raw[i]));
+        fail($sformatf("chirp line %0d has bits set above bit 55 (%016h)", i, line_raw[i]));
+      end
+      if (lines[i].reset_commits && !lines[i].reset_before) begin
+        fail($sformatf("chirp line %0d asks for commits under rst_n without rst_n before it", i));
       end
       if (lines[i].reset_before && (i == 0 || open_chirp || lines[i].no_sync || lines[i].dropped_before != 0)) begin
         fail($sformatf("chirp line %0d asks for rst_n before it but does not follow a closed chirp with a sync", i));
@@ -262,6 +265,13 @@ module bojnurd_ims_tb;
         open_chirp = 1'b0;
       end else if (!lines[i].no_sync) begin
         open_chirp = lines[i].words != 12'(CHIRP_WORDS);
+      end
+    end
+    for (int i = 0; i < line_count; i++) begin
+      if (lines[i].reset_commits && (i + 1 == line_count || lines[i + 1].commit || lines[i + 1].reset_before
+                                     || {lines[i + 1].mode, lines[i + 1].thresh, lines[i + 1].rank, lines[i + 1].smooth}
+                                        == {lines[i].mode, lines[i].thresh, lines[i].rank, lines[i].smooth})) begin
+        fail($sformatf("chirp line %0d commits under rst_n, so the next line must apply another configuration without a commit of its own", i));
       end
     end
     if (words_total != in_count) begin
@@ -987,11 +997,10 @@ module bojnurd_ims_tb;
     skip_gap = 1'b1;
   endtask
 
-  // rst_n alone with no traffic, once every earlier chirp has left and its status was read
-  task automatic idle_reset();
+  // Waits until every earlier chirp has left and its status was read
+  task automatic wait_earlier_output();
     int complete_before;
     int limit;
-    logic [2:0] enables;
     complete_before = 0;
     for (int i = 0; i < line_now; i++) begin
       complete_before += lines[i].complete ? 1 : 0;
@@ -1005,6 +1014,12 @@ module bojnurd_ims_tb;
       fail($sformatf("output of the chirps before line %0d did not end", line_now));
     end
     clk_steps(50);
+  endtask
+
+  // rst_n alone with no traffic, once every earlier chirp has left and its status was read
+  task automatic idle_reset();
+    logic [2:0] enables;
+    wait_earlier_output();
     enables = enable_bits;
     clk_reset_pulse();
     $display("rst_n pulse before line %0d at cycle %0d", line_now, cycle);
@@ -1012,6 +1027,63 @@ module bojnurd_ims_tb;
     if (enables != 0) begin
       set_irq_enable(enables);
     end
+  endtask
+
+  // rst_n alone with three commits written while it is low, each as MODE to
+  // SMOOTH and COMMIT: two that the next replaces, then the configuration that
+  // the next line applies. A commit written while the clk side is seen in reset
+  // waits, and a later one replaces it (Interface, Configuration commit), so
+  // neither of the first two may ever apply. The line's sync comes at the sixth
+  // clk edge after the release, before the last commit can have crossed (the
+  // release is seen two hclk edges after the first clk edge, the request leaves
+  // at the next hclk edge and is taken two clk edges later: at least eight clk
+  // edges), so the line runs with the configuration from before the reset and
+  // the next line with the last commit. A first commit sent at once instead of
+  // waiting is taken at the third edge and applied at this sync. IRQ_EN is not
+  // sent again, so irq stays low.
+  localparam int RESET_COMMIT_HOLD = 60;
+  localparam int RESET_COMMIT_BUS_IDLE = 20;
+  localparam int RESET_COMMIT_SYNC_EDGE = 6;
+
+  task automatic reset_with_commits(chirp_line_t last);
+    logic [31:0] values [3][4];
+    logic [31:0] commit_read;
+    values[0] = '{32'd2, 32'h0300, 32'(FRAMES / 2 - 3), 32'd4};
+    values[1] = '{32'd1, 32'h0500, 32'(FRAMES / 2 + 2), 32'd1};
+    values[2] = '{32'(last.mode), 32'(last.thresh), 32'(last.rank), 32'(last.smooth)};
+    wait_earlier_output();
+    irq_known = 1'b0;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    clear_clk_state();
+    clk_steps(RESET_COMMIT_HOLD);
+    for (int c = 0; c < 3; c++) begin
+      ahb_lock();
+      set_op(0, 1'b1, REG_MODE, values[c][0]);
+      set_op(1, 1'b1, REG_THRESH, values[c][1]);
+      set_op(2, 1'b1, REG_RANK, values[c][2]);
+      set_op(3, 1'b1, REG_SMOOTH, values[c][3]);
+      set_op(4, 1'b1, REG_COMMIT, 32'h1);
+      ahb_issue(5, 1'b0, 1'b0);
+      ahb_unlock();
+    end
+    repeat (RESET_COMMIT_BUS_IDLE) hclk_step();
+    ahb_read(REG_COMMIT, commit_read);
+    if (commit_read !== 32'h1) begin
+      fail($sformatf("COMMIT reads %08h under rst_n with a commit waiting, expected 1", commit_read));
+    end
+    if (rst_n !== 1'b0) begin
+      fail("rst_n rose before the commits under it were written");
+    end
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    clk_steps(RESET_COMMIT_SYNC_EDGE - 1);
+    skip_gap = 1'b1;
+    irq_known = 1'b1;
+    $display("rst: three commits under rst_n before line %0d, sync at clk edge %0d after the release",
+             line_now, RESET_COMMIT_SYNC_EDGE);
   endtask
 
   // Two commits, the line's configuration last. The first has another THRESH
@@ -1116,7 +1188,11 @@ module bojnurd_ims_tb;
     backoff_cycles[index] = 0;
     if (line.reset_before) begin
       in_valid = 1'b0;
-      idle_reset();
+      if (line.reset_commits) begin
+        reset_with_commits(lines[index + 1]);
+      end else begin
+        idle_reset();
+      end
     end
     if (line.commit) begin
       in_valid = 1'b0;

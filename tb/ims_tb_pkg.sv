@@ -71,7 +71,8 @@ package ims_tb_pkg;
 
   // One line of NAME.chirps.hex, most significant field first
   typedef struct packed {
-    logic [8:0] unused;
+    logic [7:0] unused;
+    logic reset_commits;
     logic reset_before;
     logic no_sync;
     logic [11:0] dropped_before;
