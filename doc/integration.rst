@@ -37,10 +37,11 @@ Streams and throughput
 
 The input budget is 376 ps and the output budget 424 ps, both in each
 direction. The block accepts at most one input word per three cycles on
-average. Range processing must accept output words at about one per three
-cycles on average over a channel when the input arrives at one word per four
-cycles. Below that, ``in_ready`` backs off and the decimation chain must hold
-its words. No word is lost either way.
+average. When the input arrives at one word per four cycles, range
+processing must take output words as the integration condition of the
+*Bojnurd-IMS interface* document (*Sample output*) states. Below that,
+``in_ready`` backs off and the decimation chain must hold its words. No word
+is lost either way.
 
 Registers and interrupt
 -----------------------

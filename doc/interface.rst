@@ -50,7 +50,7 @@ Sample input
 A word is transferred at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` does not depend on ``in_valid`` in
 the same cycle. It falls when the input credit is used up (at most one word
-per three cycles on average, with a burst of up to four), when the framer's
+per three cycles on average, with a burst of up to five), when the framer's
 staging space is full, or when the spectrum phase that the next words need is
 still in use by the previous chirp.
 
@@ -92,9 +92,10 @@ cycles, provided the output was accepted fast enough that the previous chirp's
 output is finished.
 
 Integration condition: at the required input rate of one word per four
-cycles, range processing must accept output words at about one per three
-cycles on average over a channel. Below that, ``in_ready`` backs off and the
-input side slows down. No word is lost in either case.
+cycles, range processing must hold ``out_ready`` high in at least 32 of every
+96 consecutive cycles. The 16-word output queue cannot bridge a longer pause,
+so an average rate over a channel is not enough. Below that, ``in_ready``
+backs off and the input side slows down. No word is lost in either case.
 
 Registers
 ---------
@@ -103,7 +104,8 @@ Every access is a 32-bit word access at ``ahb_haddr[11:2]``. ``ahb_hsize`` is
 ignored and ``ahb_hresp`` is always OKAY. Every AHB input is registered, so a
 NONSEQ or SEQ transfer has two wait states. An IDLE transfer gets a zero-wait
 OKAY. Unlisted addresses read 0 and
-ignore writes. Writes to read-only registers are ignored.
+ignore writes. Bits outside the fields read 0 and ignore writes. Writes to
+read-only registers are ignored.
 
 =======  ==========  ======  ==========  ========================================================
 offset   name        access  reset       fields
@@ -116,11 +118,11 @@ offset   name        access  reset       fields
 0x014    COMMIT      RW      0x00000000  write 1 to bit 0: send MODE to SMOOTH to the clk side. Reads 1 while a message waits or is in flight
 0x018    IRQ_EN      RW      0x00000000  2:0 enables for the IRQ_STATUS bits
 0x01C    IRQ_STATUS  RO/W1C  0x00000000  0 chirp done, 1 chirp aborted, 2 words dropped
-0x020    STATUS      RO      0x00000000  0 floors valid, 1 chirp open, 2 output busy
+0x020    STATUS      RO      0x00000000  0 floors valid, 1 chirp open, 2 output busy: from the edge that accepts a chirp's 2048th word until that chirp's last output word is sent
 0x024    CHIRPS      RO      0x00000000  completed chirps (last output word sent), 32 bits, wraps
 0x028    ABORTS      RO      0x00000000  aborted chirps, 32 bits, wraps
 0x02C    DROPPED     RO      0x00000000  words dropped with no chirp open, 32 bits, wraps
-0x030    EXCISED     RO      0x00000000  excised bins of the last completed chirp
+0x030    EXCISED     RO      0x00000000  excised bins of the chirp last counted in CHIRPS
 =======  ==========  ======  ==========  ========================================================
 
 Configuration commit
@@ -169,7 +171,8 @@ Status
 IRQ_STATUS, STATUS and the counters are copied from the ``clk`` side as
 snapshots through a second request and acknowledge pair. A new snapshot
 starts as soon as the previous one is acknowledged, so a read shows the
-``clk`` side state of no more than 13 ``hclk`` cycles before. A bit cleared by
+``clk`` side state of no more than 13 ``hclk`` cycles before the edge that
+ends the read's data phase. A bit cleared by
 a write to IRQ_STATUS can therefore still read 1 for up to 13 cycles when the
 message path was idle, and longer when the clear had to wait for it.
 
@@ -227,7 +230,8 @@ edge. ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0 during ``hresetn``.
 
 A request in the first cycle after a reset pin rises is not lost. A
 ``chirp_sync`` sampled at the first rising edge of ``clk`` after ``rst_n``
-rises is held and opens a chirp when the logic is released. An AHB address
+rises is held and opens a chirp when the logic is released. A sync sampled
+at the next edge as well opens the same chirp. An AHB address
 phase sampled at the first rising edge of ``hclk`` after ``hresetn`` rises is
 held, and its data phase is extended with ``ahb_hreadyout`` low until the
 logic is released. It then completes normally. ``in_ready`` rises no earlier
@@ -240,15 +244,15 @@ configuration. Neither reset starts a transfer.
 Requests that meet
 ------------------
 
-==================================================  ===================================================
-case                                                outcome
-==================================================  ===================================================
-``chirp_sync`` and a word at the same edge          the word is the first of the new chirp
-commit received in the same cycle as a sync         applied at that sync
-two commits before a sync                           the later one applies
-IRQ_STATUS clear and a new event in one cycle       the bit stays set
-AHB write and read of one register back to back     the read returns the written value
-write to COMMIT while a transfer is in flight       no extra wait state, the commit waits and is sent when idle
-commit while another commit waits                   the later commit replaces it, with its own values
-commit and interrupt message both waiting           the commit is sent first
-==================================================  ===================================================
+============================================================  ===================================================
+case                                                          outcome
+============================================================  ===================================================
+``chirp_sync`` and a word at the same edge                    the word is the first of the new chirp
+commit received in the same cycle as a sync                   applied at that sync
+two commits before a sync                                     the later one applies
+IRQ_STATUS clear and a new event in one cycle                 the bit stays set
+AHB write and read of MODE to SMOOTH or IRQ_EN back to back   the read returns the written value
+write to COMMIT while a transfer is in flight                 no extra wait state, the commit waits and is sent when idle
+commit while another commit waits                             the later commit replaces it, with its own values
+commit and interrupt message both waiting                     the commit is sent first
+============================================================  ===================================================

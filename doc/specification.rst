@@ -131,7 +131,8 @@ is about 3.1 times the mean power at m = 15, or 4.5 times the floor. That is
 above a factor of 4 but below the default T of 8.0, so such interference is
 still excised against a smoothed floor (design review R23). A floor falls
 only by smoothing, so after a target leaves, its bin excises less for a few
-chirps. With THRESH 0 the floor is the rank of every chirp.
+chirps. With THRESH 0 the floor is the rank of every chirp whose rank is
+above 0.
 
 Fraction bits and the rounded update are needed because the stored noise
 power is only a few LSB^2 at ordinary input levels. An integer floor updated
@@ -289,9 +290,8 @@ total, against 640                                         about 560
 
 The output side needs four floor passes, four pipeline fills and 2,048
 output words per chirp. At the required input rate that fits in 8,192 cycles
-only if the output is accepted at about one word per three cycles on average
-over a channel (design review R9). the *Bojnurd-IMS interface* document states this as an
-integration condition.
+only if the output is taken fast enough, as the integration condition of the
+*Bojnurd-IMS interface* document (*Sample output*) states (design review R9).
 
 Clocks, resets and crossings
 ----------------------------

@@ -509,9 +509,9 @@ module bojnurd_ims_tb;
     end
   endfunction
 
-  // Input credit: one word per three cycles on average, four at most in a burst.
-  // The bucket counts thirds of a word and keeps one third of slack for the phase
-  // of the design's own counter.
+  // Input credit: one word per three cycles on average, five at most in a burst
+  // (four credits, and the one that the design's counter adds during the burst).
+  // The bucket counts thirds of a word.
   int credit_thirds = 15;
 
   always @(posedge clk) begin
@@ -520,7 +520,7 @@ module bojnurd_ims_tb;
     end else if (checks_on) begin
       if (in_valid === 1'b1 && in_ready === 1'b1) begin
         if (credit_thirds < 3) begin
-          fail("input accepted faster than the credit allows (one word per three cycles, bursts of four)");
+          fail("input accepted faster than the credit allows (one word per three cycles, bursts of five)");
         end
         credit_thirds -= 3;
       end
