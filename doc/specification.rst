@@ -440,9 +440,10 @@ side then takes itself to be in power-on reset alone, as in design review R25,
 and loads the transfer register and drops the request while the ``clk`` side
 may be taking the message. Where the load and the take fall on one edge, the
 true design copies a register that changes at that edge and the mutant keeps
-the word from the edge before. With the bench's clocks, a commit written
-during ``rst_n`` was lost in some runs where ``hresetn`` fell 1.4 ns or less
-after ``rst_n`` rose, and arrived in every run with a gap of 1.8 ns or more.
+the word from the edge before. A commit written during ``rst_n`` waits on
+the ``hclk`` side until that side sees the release, two ``hclk`` edges after
+the first ``clk`` edge after ``rst_n`` rises, so an ``hresetn`` that falls
+before then drops it, as power-on reset drops a waiting message.
 A bounded proof from the power-on reset, run once and not kept in the
 repository, compared the two copies with the clocks in any order and either
 reset alone afterwards. With a reset alone
