@@ -183,6 +183,31 @@ rule on it (``runs/reports/long-nets-1_attempt3_margins.txt``): 90, 65 and
 Neither is adopted, since the layout that they were fitted on is to change
 again (below) and a fit on it would not describe the next one.
 
+Attempt 4 (``runs/patches/long-nets-1_attempt4.patch`` on 390ee54, RTL
+and synthesis of 375cd64, 3 threads, beside release 1.3's build) took the
+first two of the changes that the third attempt points to (below). After
+global placement each ``*_copy`` register went to the median place of the
+pins it drives (``flow/rank_copies.tcl``): 32 flops moved 90.7 um in all,
+2.8 um on average, so at that point the copies already stood at their
+loads, and the distances seen on the third attempt come later, in repair
+and legalization. Placement and the tree then ran as on release 1.3's
+build (5,377 nets over at the first pass against 5,382; tree stage end
++11.4 / +10.0 ps against +11.4 / +10.0 ps). At global route the rule judged
+each net by the longer of its half-perimeter and its global route
+(``grt::route_layer_lengths``), where the net had not changed since the
+route. The first route was 681.6 mm (release 1.3: 661.5 mm) at -28.8 /
+-27.6 ps; 91,807 of 93,739 nets route longer than their half-perimeter,
+and the rule found 4,559 over their driver's limit (release 1.3's build, by
+half-perimeter: 83), stepped up 2,981 drivers and put in 1,709 buffers,
+1,444 of them splits. The setup repair that follows had not finished its
+first iteration after 90 minutes (release 1.3's whole global-route stage
+took 21 minutes on 12 threads), so the attempt was stopped there: it has no
+global-route end figures and was not routed. Judging every net by its
+route adds too much at once: the global route counts short nets 1.8 to 2.3
+times their routed length, so the route length needs a floor (nets over a
+few gcells only, or the rule's limits scaled by that ratio) before it can
+stand in for the routed length.
+
 What the attempts leave
 -----------------------
 
@@ -206,9 +231,8 @@ it), so that detours round macros count, and each lane's copies should
 be held to their lane (a placement group for each lane, from the
 floorplan). For the bank reads two kinds of change
 are left: a grid over the bank macros
-that leaves M5 and M6 room for the buses, or the read-data register that
-the issue of release 1.3 names as the last step, which needs the
-specification first.
+that leaves M5 and M6 room for the buses, or a read-data register at the
+bank macros, which needs the specification first.
 
 Checks run on these commits: bench 16 of 16, mutants and coverage on
 cdbf303's tree (above); ``flow/check_place.tcl`` passed the second attempt's

@@ -134,8 +134,8 @@ reason = "rst_n asserts asynchronously at both flops of u_rst_sync (ims_reset_sy
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cdc.clk_reset_seen", "u_cdc.hclk_held"]
-reason = "Each domain's reset state, registered in its own clock, reaches the other domain through a two-flop ims_sync (u_cdc.u_clk_held_sync, u_cdc.u_hclk_held_sync). ims_cdc returns its handshakes to idle only while both domains are seen in reset, and takes no message while hclk is seen in reset. The RTL registers !rst_n twice in clk (clk_held for this crossing, clk_reset_seen for the clk side's own use); synthesis merges the two equal registers into u_cdc.clk_reset_seen, which therefore drives u_clk_held_sync in the netlist."
+from = ["u_cdc.clk_held", "u_cdc.hclk_held"]
+reason = "Each domain's reset state, registered in its own clock, reaches the other domain through a two-flop ims_sync (u_cdc.u_clk_held_sync, u_cdc.u_hclk_held_sync). ims_cdc returns its handshakes to idle only while both domains are seen in reset, sends no message while the clk side is seen in reset, and takes none while hclk is seen in reset. The RTL registers !rst_n twice in clk (clk_held for this crossing, clk_reset_seen for the clk side's own use); synthesis merges the two equal registers into one and keeps the name u_cdc.clk_held (read in the netlist of 375cd64), which drives u_clk_held_sync in the RTL and the netlist alike."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,7 +150,7 @@ reason = "Level request (clk) and acknowledge (hclk) of the status snapshot path
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.transfer_*"]
-reason = "Message transfer register, loaded in hclk only at a send while the message handshake is idle, so it holds from before the request rises until the acknowledge has come back. The power-on reset, while both domains are seen in reset, also loads it with the default configuration, and the clk side takes nothing then. The clk side copies it into c_mode to c_irq_clear, and sets c_cfg_valid or c_irq_valid, only in the cycle where the synchronized request is high, its acknowledge is still low, and the registered copies of its own reset (clk_reset_seen, clk_stopped) are low."
+reason = "Message transfer register, loaded in hclk only at a send while the message handshake is idle, so it holds from before the request rises until the acknowledge has come back. The power-on reset, while both domains are seen in reset, also loads it with the default configuration, and the clk side takes nothing then. The clk side copies it into c_mode to c_irq_clear, and sets c_cfg_valid or c_irq_valid, only in the cycle where the synchronized request is high, its acknowledge is still low, and the registered copies of its own reset (clk_reset_seen, which the netlist merges with clk_held, and clk_stopped) are low."
 
 [[crossing]]
 scheme = "qualified"

@@ -64,8 +64,9 @@ utilization gave then. The RTL has changed since in two batches (setup
 path from `out_ready`, power-on and `rst_n` handling of the configuration,
 commits while the handshake is busy, the floor's jump to a new steady signal;
 then, after release 1.2, per-lane copies of the rank lanes' settings and
-marks, which change no cycle), each change with its reason in the
-specification and the design review. The
+marks, which change no cycle, and messages written while the `clk` side is
+seen in reset now wait on the `hclk` side, so the latest commit wins), each
+change with its reason in the specification and the design review. The
 outline stays fixed:
 
 | | width | height | area | aspect |
