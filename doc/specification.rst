@@ -407,13 +407,14 @@ catch. They give 28 of 30 over all modules and 16 of 20 in control logic,
 which is the figure that binds at a release. The macro access counts of the
 extra bench catch three more, so an ordinary run reports 30 of 30 and 17 of
 20. Both pass the bars of 26 and 14. The numbers are those of the
-sign-off's mutant list.
+sign-off's mutant list for the RTL of 375cd64 (release 1.3's release run);
+a change to the RTL can renumber them.
 
 ======  ===================================================  ======================  ========================
 number  change                                               reaches                 caught by
 ======  ===================================================  ======================  ========================
 0       ``u_framer.active`` at 1 in stage 0's read enable    staging bank 0 pins     ``rstcfg``, read count
-28      ``u_framer.store_enable[1]`` at 1                    staging bank 1 pins     ``porst``, write count
+29      ``u_framer.store_enable[1]`` at 1                    staging bank 1 pins     ``porst``, write count
 97      ``u_excise.rdB_en`` at 1                             spectrum bank pins      ``porst``, read count
 96      ``take`` inverted in the enable of ``c_irq_clear``   ``u_cdc`` only          equivalent
 110     ``take`` inverted in the enable of ``c_rank``        ``u_cdc`` only          equivalent
@@ -463,12 +464,12 @@ all reachable states of the count and ``fo_valid`` for the true and the mutant
 logic (34 pairs, run once and not kept in the repository) gave the same
 ``fo_valid`` in each.
 
-Survivors 0, 28 and 97 add macro accesses whose data reach no port, so no run
+Survivors 0, 29 and 97 add macro accesses whose data reach no port, so no run
 at the ports can catch them, but they are not equivalent either. Survivor 0
 reads staging bank 0 at every edge where the framer is idle after a frame of
 channel 0 or 1. Every frame sample reads its own word at the edge before the
 framer takes it, so an idle read only replaces the random word that the model
-gives after an edge without a read. Survivor 28 writes staging bank 1 at every
+gives after an edge without a read. Survivor 29 writes staging bank 1 at every
 edge. Where no word of channel 2 or 3 is being stored, the write carries the
 address and masks of the next word that the sequencer expects. It has no mask
 bit set when that word belongs to channel 0 or 1, and otherwise puts the value

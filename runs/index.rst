@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is at SS with the 5% OCV
 derates and 28 ps of setup uncertainty, on ideal clocks with placement
 parasitics, except for ``route-1``, ``route-2``, ``release-1.0``,
-``closure-3``, ``closure-4`` and ``release-1.2``, whose figures are sign-off's on the routed
+``closure-3``, ``closure-4``, ``release-1.2`` and ``release-1.3``, whose figures are sign-off's on the routed
 block with extracted parasitics (hold at the worst corner; all but route-1's
 after their ECO and Vt swap stages), and ``base-quick``,
 whose figures are the flow's own at the end of global route (global-route
@@ -41,11 +41,14 @@ release-1.2        c553885    sign-off        +21.7     0         +8.4 FF    0 (
 long-nets-1 (1)    cdbf303    routing         -54.2     n/a       n/a        0 (route)       0      12,759 / 12,353           long-nets-1
 long-nets-1 (2)    016a580    global route    -47.9     -126.7    -6.2       0 (route)       n/a    13,075 / 12,353           long-nets-1
 long-nets-1 (3)    e7eec5a    routing         -23.2     n/a       n/a        0 (route)       0      12,368 / 12,353           long-nets-1
+long-nets-1 (4)    390ee54    global route    -28.8     n/a       -27.6      n/a             n/a    n/a                       long-nets-1
+release-1.3        375cd64    sign-off        +8.4      0         +5.4 FF    0 (route)       0      12,336 / 12,353           release-1.3
 =================  =========  ==============  ========  ========  =========  ==============  =====  ========================  ======================
 
-The three ``long-nets-1`` rows are attempts of one run (``runs/long-nets-1.rst``): the first's and
+The four ``long-nets-1`` rows are attempts of one run (``runs/long-nets-1.rst``): the first's and
 third's WNS is their routed block on OpenRCX at SS before any ECO, as correlation-1's; the second's is
-the global-route stage's own (global-route parasitics, SS and FF in one session); areas are at global
+the global-route stage's own (global-route parasitics, SS and FF in one session), and the fourth's the
+first global route's, before repair, since the attempt was stopped in that stage's setup repair; areas are at global
 route, which the detailed route keeps. Synthesis timing has no wires (``flow/synth_timing.tcl``). The
 ``ci-placement`` and ``ci-final`` rows are ``bash .ci/run`` on a fresh clone with an empty build
 folder. Closure-3 was built from an empty folder at dff64a0; its ECO and

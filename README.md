@@ -11,42 +11,46 @@ at the slow corner.
 
 ![routed layout, signal and clock wires](runs/layout.png)
 
-**Status: signed off, release 1.2.** Run release-1.2 (`runs/release-1.2.rst`)
-built the block at commit c553885 on a fresh clone with an empty build
-folder, in one `make signoff THREADS=11 RECORD=--record` (20:56 UTC on
-2026-12-22 to 01:24 UTC, beside a CI run and 4-thread measurements): every stage
-from the technology set-up through the ECO with its incremental route, the
-Vt swap, fill, GDS, the views and `scripts/signoff_run.sh`.
-`signoff run signoff/bojnurd_ims.toml --record` on it gave `SIGNOFF PASS`
-(28 checks passed, none open), and `signoff run signoff/bojnurd_ims.toml
---release` against that record, a separate run in the same clone since the
-command refuses both flags in one run, gave `SIGNOFF PASS` (29 passed, none
-open, the record compared). `make signoff` itself ended in an error at
-01:24 UTC on the listed slack correlation miss (own checks 4 passed, 1
-failed), as it does while an own check fails.
-Release 1.2 is the build of commit c553885, with its records in the commit
-that adds `runs/release-1.2.rst`, and `runs/signoff.csv` is its record. The
-own checks of `make signoff` pass on it (SLVT share, outline 56.45%, layer
-RC, stage margins with the derived 70, 50 and 35 ps, clock skew at SS and
-FF, scan shift, views) except the estimate's slack correlation, 73.9%
-within 15 ps against 95%, listed in `signoff/pending` (see Open); the
-four-state check runs in `make test`, which CI of c553885 passed.
-The block is one flat level, so no timing across levels applies.
+**Status: signed off, release 1.3.** Run release-1.3 (`runs/release-1.3.rst`)
+built the block at commit 375cd64 on a fresh clone with an empty build
+folder, in one `make signoff THREADS=12 RECORD=--record` (19:06 UTC on
+2026-12-23 to 23:16 UTC for the stages, beside a CI run and a 3-thread
+experiment): every stage from the technology set-up through the ECO with its
+incremental route, the Vt swap, fill, GDS and the views. Its first record
+run failed one check, `crossings`, on a register name that synthesis had
+changed (`u_cdc.clk_held`, see the record); 3db41ec names it in the
+sign-off configuration and changes nothing that a layout stage reads, and
+`make signoff THREADS=12 RECORD=--record` at 3db41ec in the same clone found
+every layout stage up to date by its content hash and ran the views and
+`scripts/signoff_run.sh`: `signoff run signoff/bojnurd_ims.toml --record`
+gave `SIGNOFF PASS` (28 checks passed, none open), and `signoff run
+signoff/bojnurd_ims.toml --release` against that record, a separate run in
+the same clone, gave `SIGNOFF PASS` (29 passed, none open, the record
+compared). Release 1.3 is the layout of 375cd64
+signed off at 3db41ec, with its records in the commit that adds
+`runs/release-1.3.rst`, and `runs/signoff.csv` is its record. `make
+signoff` ended in an error on two listed own-check misses: the estimate's
+slack correlation, 61.4% within 15 ps against 95%, and the layer RC fit,
+-8.1% on M4's capacitance against 5% (see Open). SLVT share, outline
+56.46%, stage margins with the derived 70, 50 and 35 ps, clock skew at SS
+and FF, scan shift and the views pass; the four-state check runs in `make
+test`, which CI of 390ee54 passed. The block is one flat level, so no
+timing across levels applies.
 
-**Since release 1.2** (not a release; run long-nets-1, `runs/long-nets-1.rst`):
-the long, weakly driven nets behind the correlation miss were found on
-release 1.2's routed block (`runs/release-1.2_long_nets.png`,
-`runs/reports/release-1.2_long_nets.txt`), and two layout changes went in:
-each rank lane holds its own copies of the rank and the group marks (design
-review R29), and every stage holds each data net to a length that its
-driver covers under a written long-net rule (specification, *Clock tree and
-routing*; `flow/long_nets.tcl`, checked at placement). The first attempt,
-routed, read 60.4% within 15 ps (rank endpoints much improved, bank reads
-still all outside); the third, e7eec5a, ends global route at +34.4 ps and
-+5.0 ps with 5% more cell area and routes to -23.2 ps before any ECO
-(release 1.2: -56.6 ps), but reads 48.1%: its rank and bank-read nets are
-within the rule by half-perimeter and routed 2 to 4 times longer round the
-floor memory and over the bank.
+Release 1.3 brings the RTL change that lets messages written while the
+`clk` side is seen in reset wait (so the latest commit wins; design review
+R19), each rank lane's own copies of the rank and group marks (design review
+R29), and the long-net rule, which holds each data net to a length that its
+driver covers (specification, *Clock tree and routing*; `flow/long_nets.tcl`,
+checked at placement). The routed block read +2.5 ps setup before its ECO
+(release 1.2: -56.6 ps). Run long-nets-1 (`runs/long-nets-1.rst`) records
+how the rule came about, from release 1.2's long nets
+(`runs/release-1.2_long_nets.png`) through four attempts; the fourth,
+judging nets by their global route's length, was stopped at global route.
+
+Release 1.2 (run release-1.2, `runs/release-1.2.rst`) is the build of
+c553885 with its records at the commit that adds that file: setup
++21.7 ps, hold +8.4 ps, 73.9% within 15 ps.
 
 Release 1.2 is the first build with the global-route estimate's measured R
 and C factors, the stage margins that the specification's rule derives, and
@@ -81,23 +85,23 @@ from extracted parasitics at the named corner.
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| clock period, setup at SS with OCV | 941 ps, met | met, WNS +21.7 ps (release 1.1: +10.3 ps; release 1.0: +7.1 ps) | release-1.2, c553885 |
-| hold at every corner | met | met, worst +8.4 ps (FF) (release 1.1: +5.1 ps; release 1.0: +4.7 ps) | release-1.2, c553885 |
-| SLVT share | at most 28% of cells | 2.28% (2,119 of 92,748; release 1.1: 0.84%) | release-1.2, c553885 |
-| starting utilization | 56% at RTL freeze | 55.93% at freeze; 56.45% of the frozen core (own check passes on the final block; release-1.0: 57.15%) | route-1, 32db69e; release-1.2, c553885 |
-| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | release-1.2, c553885 |
-| signal layers | M1 to M7 | M2 to M7 | release-1.2, c553885 |
-| static IR drop | 2% per rail | VDD 0.96%, VSS 1.61% at the bumps of the integration notes | release-1.2, c553885 |
-| latency, last input to first output | at most 640 cycles | 443 (`bench_latency_cycles`) | bench, 9f61cfe |
-| throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | bench, 9f61cfe |
+| clock period, setup at SS with OCV | 941 ps, met | met, WNS +8.4 ps (release 1.2: +21.7 ps; release 1.1: +10.3 ps) | release-1.3, 375cd64 |
+| hold at every corner | met | met, worst +5.4 ps (FF) (release 1.2: +8.4 ps; release 1.1: +5.1 ps) | release-1.3, 375cd64 |
+| SLVT share | at most 28% of cells | 0.55% (518 of 94,449; release 1.2: 2.28%) | release-1.3, 375cd64 |
+| starting utilization | 56% at RTL freeze | 55.93% at freeze; 56.46% of the frozen core (own check passes on the final block; release-1.0: 57.15%) | route-1, 32db69e; release-1.3, 375cd64 |
+| outline | rectangle up to 2:1 | core 213.8 x 184.4 um, aspect 1.16 | release-1.3, 375cd64 |
+| signal layers | M1 to M7 | M2 to M7 | release-1.3, 375cd64 |
+| static IR drop | 2% per rail | VDD 1.18%, VSS 1.77% at the bumps of the integration notes | release-1.3, 375cd64 |
+| latency, last input to first output | at most 640 cycles | 443 (`bench_latency_cycles`) | release-1.3, 375cd64 |
+| throughput | 8,192 cycles a chirp | 6,144 (`bench_cycles_per_chirp`) | release-1.3, 375cd64 |
 | technology set-up by script | library subset, cell lists, layer RC | `make tech` builds them, with the RC fitted by `flow/fit_layer_rc.py` | base-quick |
-| estimated against OpenRCX R and C | within 5% | worst -3.1% (M4 C) on the final block | release-1.2, c553885 |
-| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 73.9% within 15 ps on one netlist (`grt.odb` against `routed.odb`), mean offset +8.2 ps, spread 23.8 ps (release 1.1's rebuild correlation-1: 62.8%); 74.7% against the final block, reported only (fails, listed; the data path sets it, see Open) | release-1.2, c553885; correlation-1, b4ff9a5 |
-| stage setup margins | written, held at sign-off | the derived 70, 50 and 35 ps held: none of the 20,930 endpoints at or above the tree's margin after the tree fails at sign-off; the rule gives 85, 35 and 25 ps on this run | release-1.2, c553885 |
-| clock skew (own) | 10% of the period | clk 72.7 ps at SS, 58.8 ps at FF, routed | release-1.2, c553885 |
-| size | about 50,000 placed cells | 92,748 cells routed (without fill) | release-1.2, c553885 |
-| testbench mutants | 26 of 30, 14 of 20 in control | release-1.2's record draw 30 of 30, 17 of 20; its release draw 28 of 30, 16 of 20 (the design's own bench, what a release counts; six survivors, see Open) | release-1.2, c553885 |
-| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | bench, 9f61cfe |
+| estimated against OpenRCX R and C | within 5% | worst -8.1% (M4 C) on the final block (fails, listed; release 1.2: -3.1%) | release-1.3, 375cd64 |
+| estimated against extracted slack, 1,000 worst endpoints | within 15 ps for 95% | 61.4% within 15 ps on one netlist (`grt.odb` against `routed.odb`), mean offset +7.8 ps, spread 14.7 ps (release 1.2: 73.9%, +8.2 ps, 23.8 ps); 61.0% against the final block, reported only (fails, listed; the rank lanes set it, see Open) | release-1.3, 375cd64 |
+| stage setup margins | written, held at sign-off | the derived 70, 50 and 35 ps held: none of the 21,062 endpoints at or above the tree's margin after the tree fails at sign-off (not derived again on this build) | release-1.3, 375cd64 |
+| clock skew (own) | 10% of the period | clk 82.4 ps at SS, 66.8 ps at FF, routed | release-1.3, 375cd64 |
+| size | about 50,000 placed cells | 94,449 cells routed (without taps and fill) | release-1.3, 375cd64 |
+| testbench mutants | 26 of 30, 14 of 20 in control | release-1.3's record draw 30 of 30, 17 of 20; its release draw 28 of 30, 16 of 20, the same six survivors as release 1.2 (the design's own bench, what a release counts; see Open) | release-1.3, 375cd64 |
+| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | release-1.3, 375cd64 |
 
 The block is about 1.7 times its planned size. `FRAME_LEN` is 32, the legal
 value nearest the plan (run record `runs/frame-len-32.rst`).
@@ -129,7 +133,9 @@ in 16 minutes on an idle machine; CI of c553885 (its build commit) passed
 all 10 in about 17 minutes beside a running 11-thread build. The long-net
 fault case makes 11 steps: CI of cb67f11 (fresh clone, empty HOME) passed
 all 11 in 24 minutes beside a 14-thread detailed route; CI of efbb096 had
-failed two placed gates, which cb67f11 mends (`runs/long-nets-1.rst`). The routing stages and the whole sign-off run outside CI, in
+failed two placed gates, which cb67f11 mends (`runs/long-nets-1.rst`). CI
+of 390ee54 (fresh clone, empty HOME) passed all 11 in 23.5 minutes beside
+release 1.3's 12-thread build. The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
@@ -177,46 +183,43 @@ Each stage keeps a hash of its inputs' content and reruns only when it changes.
 
 `signoff/pending` lists what the project's own checks leave open, each with
 its figure and cause; none of them is a check of the `signoff` command, which
-passed every check on release-1.2:
+passed every check on release-1.3:
 
 - **slack_correlation** (own): the check compares the global-route estimate
   with the same cells routed (the specification's Sign-off section).
-  Release 1.2 reads 73.9% within 15 ps (95% needed), mean offset +8.2 ps,
-  spread 23.8 ps; release 1.1's rebuild, correlation-1, read 62.8%, -2.0 ps
-  and 21.4 ps. Split by part of path (`runs/release-1.2.rst`,
-  `runs/correlation-1.rst`), the clock part stays small (5.3 ps spread) and
-  the data path sets the figure. The estimate's R and C now take factors
-  measured on correlation-1's worst paths (0.917 and 0.868); on release
-  1.2, a netlist they were not taken from, they read 73.9% where the same
-  estimate without them reads 45.3%, and OpenROAD's placement estimate
-  50.3%. What is left is two kinds of net that one value per layer cannot
-  serve: the global route still counts 1.8 to 2.3 times the routed wire on
-  nets under 2 um, and long nets beside others carry 63 to 85% of their
-  capacitance in coupling that the estimate does not see, so the 43 bank
-  reads read +81 ps optimistic and 142 of 437 rank endpoints lie outside.
-  A spacing rule on the bank read nets kept the global router in overflow
-  and was dropped. Since release 1.2, layout attempts of their own (run
-  long-nets-1): rank lanes with copies of their own settings and a
-  long-net rule that sizes, buffers or splits every long net. The first
-  attempt's routed block read 60.4% (the rank endpoints' share of the worst
-  1,000 fell from 437 to 241 and their error by a third; the bank reads,
-  now strongly driven, still lie all outside at about +40 ps on 83 to
-  151 um of wire over the bank macros); the second was stopped at global
-  route; the third's routed block read 48.1%, since nets that the rule
-  passes by half-perimeter route 2 to 4 times longer round the floor
-  memory and over the bank. A register at the
-  bank macros (which the specification would have to allow first) and a
-  bank grid that leaves the buses room have not been tried.
-- **placed_cells** (own): 92,748 cells in release 1.2 (92,792 in release
-  1.1) against about 50,000 planned, within the specification's 100,000; no
+  Release 1.3 reads 61.4% within 15 ps (95% needed), mean offset +7.8 ps,
+  spread 14.7 ps (`runs/reports/release-1.3_parts.txt`); release 1.2 read
+  73.9%, +8.2 ps and 23.8 ps. The spread is the smallest so far and the
+  bank reads, all outside on release 1.2, are no longer among the worst
+  1,000; what is left is the rank lanes (601 of the 1,000, 320 outside,
+  +15.4 ps, most of it in their long buffer nets) and a mean offset of half
+  the window. The estimate's R and C take factors measured on
+  correlation-1 (0.917 and 0.868). Attempts, in `signoff/pending` and run
+  long-nets-1: the fitted layer RC, the factors, a fanout limit, the
+  placement estimate, a spacing rule on the bank read nets, per-lane rank
+  copies and the long-net rule (three routed forms: 60.4%, 48.1%, and
+  release 1.3's 61.4%), and a fourth form that judges nets by their global
+  route, stopped at global route (4,559 nets over against 83, and a setup
+  repair that did not finish; its changes are
+  `runs/patches/long-nets-1_attempt4.patch`, which applies at 390ee54 and
+  is not part of the flow or CI). Next: a floor under the route length for
+  short nets, holding each lane's copies and buffers to their lane through
+  repair and legalization, then the factors and margins fitted again on
+  that layout. A register at the bank macros has not been tried.
+- **layer_rc_fit** (own): -8.1% on M4's capacitance on release 1.3's final
+  block (limit 5%; release 1.2: -3.1%). A new fit changes what placement
+  and every later stage read, so it waits for the next build.
+- **placed_cells** (own): 94,449 cells in release 1.3 (92,748 in release
+  1.2) against about 50,000 planned, within the specification's 100,000; no
   reduction was attempted.
 
 The stage margins are the ones that the specification's rule derives (70, 50
-and 35 ps, from correlation-1), and on release 1.2 no endpoint that met the
-clock tree's margin after the tree fails at sign-off, so that item is
-closed. The same rule on release 1.2's own losses gives 85, 35 and 25 ps
-(`runs/reports/release-1.2_margins.txt`); the placement margin that it
-gives is 15 ps over the flow's, which the next build would take.
+and 35 ps, from correlation-1), and on release 1.3, as on release 1.2, no
+endpoint that met the clock tree's margin after the tree fails at sign-off,
+so that item is closed. The same rule on release 1.2's own losses gave 85,
+35 and 25 ps (`runs/reports/release-1.2_margins.txt`), and on long-nets-1's
+third attempt 90, 65 and 35 ps; the rule was not run on release 1.3, and
+the flow keeps 70, 50 and 35 ps until a layout change settles.
 
 The testbench leaves three control mutants that change no port, macro pin or
 register that software or the datapath reads. The specification's
@@ -237,7 +240,8 @@ net whose wire reaches a pin away from its access points, the cause of the
 earlier `DRT-1231` stops (`runs/eco-incremental-1.rst`); on release 1.2 it
 ran to its end, but in 80 minutes on 11 threads, near the 96 minutes that
 closure-4's new route of every net took on 13, since each of the router's
-iterations still walks the whole die. `ECO_ROUTE=full` stays as the
+iterations still walks the whole die; on release 1.3, 976 nets in 83
+minutes on 12 threads, again to its end. `ECO_ROUTE=full` stays as the
 fallback. CI of c553885 on a fresh clone with an empty HOME passed all 10
 steps in about 17 minutes beside a running 11-thread build (CI of 4daf3d7:
 15m12s on an idle machine).
