@@ -135,7 +135,8 @@ fault case makes 11 steps: CI of cb67f11 (fresh clone, empty HOME) passed
 all 11 in 24 minutes beside a 14-thread detailed route; CI of efbb096 had
 failed two placed gates, which cb67f11 mends (`runs/long-nets-1.rst`). CI
 of 390ee54 (fresh clone, empty HOME) passed all 11 in 23.5 minutes beside
-release 1.3's 12-thread build. The routing stages and the whole sign-off run outside CI, in
+release 1.3's 12-thread build, and CI of ba9bb69 (release 1.3's records)
+all 11 in 21 minutes on an otherwise idle machine. The routing stages and the whole sign-off run outside CI, in
 `make signoff`.
 
 ## Build
