@@ -11,31 +11,20 @@ at the slow corner.
 
 ![routed layout, signal and clock wires](runs/layout.png)
 
-**Status: signed off, release 1.3.** Run release-1.3 (`runs/release-1.3.rst`)
-built the block at commit 375cd64 on a fresh clone with an empty build
-folder, in one `make signoff THREADS=12 RECORD=--record` (19:06 UTC on
-2026-12-23 to 23:16 UTC for the stages, beside a CI run and a 3-thread
-experiment): every stage from the technology set-up through the ECO with its
-incremental route, the Vt swap, fill, GDS and the views. Its first record
-run failed one check, `crossings`, on a register name that synthesis had
-changed (`u_cdc.clk_held`, see the record); 3db41ec names it in the
-sign-off configuration and changes nothing that a layout stage reads, and
-`make signoff THREADS=12 RECORD=--record` at 3db41ec in the same clone found
-every layout stage up to date by its content hash and ran the views and
-`scripts/signoff_run.sh`: `signoff run signoff/bojnurd_ims.toml --record`
-gave `SIGNOFF PASS` (28 checks passed, none open), and `signoff run
-signoff/bojnurd_ims.toml --release` against that record, a separate run in
-the same clone, gave `SIGNOFF PASS` (29 passed, none open, the record
-compared). Release 1.3 is the layout of 375cd64
-signed off at 3db41ec, with its records in the commit that adds
-`runs/release-1.3.rst`, and `runs/signoff.csv` is its record. `make
-signoff` ended in an error on two listed own-check misses: the estimate's
-slack correlation, 61.4% within 15 ps against 95%, and the layer RC fit,
--8.1% on M4's capacitance against 5% (see Open). SLVT share, outline
-56.46%, stage margins with the derived 70, 50 and 35 ps, clock skew at SS
-and FF, scan shift and the views pass; the four-state check runs in `make
-test`, which CI of 390ee54 passed. The block is one flat level, so no
-timing across levels applies.
+**Status: release 1.3, not signed off.** The `signoff` command passes
+every check; two of the project's own checks miss their targets: the
+estimate's slack correlation, 61.4% within 15 ps against 95%, and the layer
+RC fit, -8.1% on M4's capacitance against 5% (see Open), so `make signoff`
+ends in an error. Release 1.3 is the layout of 375cd64 with its sign-off
+runs at 3db41ec (run release-1.3, `runs/release-1.3.rst`, which records the
+build and its runs): `signoff run signoff/bojnurd_ims.toml --record` gave
+`SIGNOFF PASS` (28 checks passed, none open), and the `--release` run
+against that record gave `SIGNOFF PASS` (29 passed, none open, the record
+compared); `runs/signoff.csv` is its record. Of the project's other checks,
+SLVT share, outline 56.46%, stage margins with the derived 70, 50 and 35
+ps, clock skew at SS and FF, scan shift and the views pass on that build,
+and the four-state check runs in `make test`. The block is one flat level,
+so no timing across levels applies.
 
 Release 1.3 brings the RTL change that lets messages written while the
 `clk` side is seen in reset wait (so the latest commit wins; design review
